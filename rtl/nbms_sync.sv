@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// nbms_sync.sv
+// Two-flop synchroniser for held level signals
+// ----------------------------------------------------------------------------
+
+module nbms_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  // No reset: the source is a held level, settled two edges after it moves
+  always_ff @(posedge clk) begin
+    stage1_q <= async_in;
+    stage2_q <= stage1_q;
+  end
+
+  assign sync_out = stage2_q;
+
+endmodule

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# nbms_slice.toml
+# Sign-off configuration of the bank slice
+# ----------------------------------------------------------------------
+
+include = "signoff/nbms_slice.limits.toml"
+design  = "designs/nbms_slice.json"
+
+[files]
+synth = "build/nbms_slice/1_synth.v"
+def   = "build/nbms_slice/6_final.def"
+gds   = "build/nbms_slice/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/nbms_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nbms_slice.shift.sdc"]
+
+# SRAM macros, with models whose writes replace the word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
