@@ -1,0 +1,111 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst
+   Design review findings and their coverage
+   ----------------------------------------------------------------------
+
+========================
+Sylph-NBMS design review
+========================
+
+The plan was reviewed before design work by independent readings that had only the requirements and
+the plan, and it was then revised as the table below shows. Bench runs are named by their ``+test``
+argument, the protocol models run with ``make model``, and run records are kept under ``runs/``.
+
++---------+-------------------------+----------+-------------------------+-------------------------+
+| Finding | Failing case            | Severity | Fix, or reason for none | Covered by              |
++=========+=========================+==========+=========================+=========================+
+| DR-1    | After ``core_rst_n``    | high     | The synchronizer's      | ``+test=core_reset``    |
+|         | fell, ports kept        |          | asynchronous output     |                         |
+|         | handshaking for one or  |          | holds each decoder and  |                         |
+|         | two edges, and up to 32 |          | detector ready and      |                         |
+|         | decoder transfers and a |          | valid output low at the |                         |
+|         | detector beat were      |          | top.                    |                         |
+|         | lost.                   |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-2    | The first AHB write     | high     | ``ahb_hresetn`` is the  | ``+test=ahb_reset``     |
+|         | after HRESETn rose      |          | synchronous reset of    |                         |
+|         | completed OKAY and      |          | the register block,     |                         |
+|         | stored nothing, since a |          | without a synchronizer. |                         |
+|         | release synchronizer    |          |                         |                         |
+|         | held the register block |          |                         |                         |
+|         | in reset for two more   |          |                         |                         |
+|         | edges.                  |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-3    | With per-port queues    | high     | Batches are issued  | request-path protocol   |
+|         | and round robin, a read |          | in acceptance order,    | model,                  |
+|         | accepted 9 cycles after |          | with a fixed order      | ``+test=contention``    |
+|         | a write to its symbol   |          | inside a batch.         |                         |
+|         | could be issued 7   |          |                         |                         |
+|         | cycles before it, and   |          |                         |                         |
+|         | two writes could swap.  |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-4    | A core reset that       | medium   | A command pending when  | ``+test=command_reset`` |
+|         | cleared the acknowledge |          | a core reset ends is    |                         |
+|         | before the fabric saw   |          | acknowledged without    |                         |
+|         | it made the core run    |          | acting and sets         |                         |
+|         | the command again.      |          | CMD_DROPPED. Command    |                         |
+|         |                         |          | writes answer ERROR     |                         |
+|         |                         |          | during a core reset.    |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-5    | A codeword shorter than | high     | LENGTH sets N, the pass | ``+test=workload``      |
+|         | 8,192 symbols hung the  |          | takes N/2 beats, partly | (short codeword),       |
+|         | detector pass and left  |          | filled D words are      | ``+test=errors``        |
+|         | stale D in unfilled     |          | flushed with EMPTY, and |                         |
+|         | words.                  |          | addresses at or above N |                         |
+|         |                         |          | are errors.             |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-6    | After one idle cycle    | high     | A bank-rule hit holds   | ``+test=workload``      |
+|         | the bank hold fired     |          | the lane for two cycles | (idle cycles),          |
+|         | every third cycle, and  |          | (3,076 cycles in the    | lane-pipeline protocol  |
+|         | 3,072 writes took 4,607 |          | same case).             | model                   |
+|         | cycles.                 |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-7    | The cycle table wrote E | medium   | The table is derived    | ``+test=visibility``    |
+|         | at edge 9, an even      |          | from the E read at      | (spacings 1 to 12)      |
+|         | distance from the read, |          | issue plus 2 and the |                         |
+|         | and the visibility      |          | E write at issue     |                         |
+|         | figure could not detect |          | plus 7, and the figure  |                         |
+|         | it.                     |          | requires the            |                         |
+|         |                         |          | uncontended latency.    |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-8    | With one lane a slice,  | medium   | None, since a read      | first synthesis run     |
+|         | reads throttle to four  |          | merges D and E in the   | record, with the cell   |
+|         | a cycle as well as      |          | lane that holds them.   | count                   |
+|         | writebacks.             |          | The specification       |                         |
+|         |                         |          | states it, and two      |                         |
+|         |                         |          | lanes are planned.      |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-9    | The 840 decoder ports   | high     | A strip of top rows     | top placement and       |
+|         | had no top cell sites   |          | about 6 um wide between | sign-off run records    |
+|         | for their buffers, with |          | the west die edge and   |                         |
+|         | the crossbar at the     |          | the crossbar.           |                         |
+|         | west edge.              |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-10   | After an ordinary       | high     | Setup repair margin of  | freeze run record, with |
+|         | closure each endpoint   |          | at least 40 ps at each  | the count               |
+|         | with 0 to 37 ps of      |          | stage, and a count of   |                         |
+|         | slack fails at 1.06     |          | endpoints under 37 ps   |                         |
+|         | GHz, and 600 changes    |          | at freeze.              |                         |
+|         | mend only 80 to 150     |          |                         |                         |
+|         | paths.                  |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-11   | Outlines sized at the   | medium   | Outlines allow about    | utilization script on   |
+|         | utilization targets     |          | 15% growth and are      | each routed partition   |
+|         | left nothing for 8 to   |          | derived again from the  |                         |
+|         | 24% of cell growth up   |          | first synthesis.        |                         |
+|         | to routing.             |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-12   | An SRAM clock tap about | medium   | The tap is at least 55  | slice sign-off run      |
+|         | 28 ps early at the fast |          | ps early at the fast    | record, with the        |
+|         | corner left -10 to +5   |          | corner and about 100 ps | hold-buffer count       |
+|         | ps of hold on 2,288     |          | at the slow one.        |                         |
+|         | SRAM input pins.        |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-13   | ``power.macro_mw`` of   | medium   | Removed from the        | slice power run record  |
+|         | 3.0 in the limits       |          | limits. The slice       |                         |
+|         | counted each SRAM       |          | configuration sets      |                         |
+|         | twice, on top of its    |          | ``power.macro_mw`` to   |                         |
+|         | Liberty power of about  |          | any shortfall below 3.0 |                         |
+|         | 2.9 mW.                 |          | mW.                     |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+

@@ -1,0 +1,477 @@
+..
+   ----------------------------------------------------------------------
+   plan.rst
+   Specification, floorplan and clocking of Sylph-NBMS
+   ----------------------------------------------------------------------
+
+========================
+Sylph-NBMS specification
+========================
+
+--------
+1 Design
+--------
+
+Sylph-NBMS is the nonbinary LDPC message store of a disk read-channel SoC. It sits between the read
+channel's soft detector and the nonbinary LDPC decoder, and keeps one codeword of up to 8,192 GF(32)
+symbols across global iterations. Each symbol has a detector vector D and an accumulated extrinsic
+vector E, both truncated to the four most likely symbols. The decoder reads merge(D, E) and writes
+extrinsic messages, which are merged into E in the slice that holds the symbol. The detector
+converter loads D from bit LLRs and returns E to the detector as bit LLRs.
+
+The block is built on ASAP7 and closed at 1.02 GHz. The routed database is then raised to 1.06 GHz
+by timing ECO rounds, and both revisions ship. The ports and registers are specified in the
+Sylph-NBMS interface specification, and the use of the block in the SoC is described in the
+Sylph-NBMS integration notes.
+
+The design has three sign-off levels. Each level is a module of the same name, and the two
+partitions are hardened blocks instantiated without parameter overrides. The levels and their
+planned sizes are listed below.
+
++----------------+---------------+----------------------------------------------+--------+---------+
+| Level          | Instances     | Contents                                     | Signal | Planned |
+|                |               |                                              | layers | cells   |
++================+===============+==============================================+========+=========+
+| ``nbms_slice`` | ``u_slice_0`` | merge lanes, two 256x128 SRAMs of D, four    | M1 to  | 20,000  |
+|                | to            | 256x64 SRAMs of E, D gathering               | M5     |         |
+|                | ``u_slice_3`` |                                              |        |         |
++----------------+---------------+----------------------------------------------+--------+---------+
+| ``nbms_xbar``  | ``u_xbar``    | batch queue, lane issue logic, GF(32)     | M1 to  | 20,000  |
+|                |               | multipliers in both directions, error checks | M6     |         |
++----------------+---------------+----------------------------------------------+--------+---------+
+| ``nbms_top``   | top           | detector converter, sweep sequencer,         | M1 to  | 12,000  |
+|                |               | AHB-Lite registers, clock-domain crossing,   | M7     |         |
+|                |               | reset synchronizer, port buffers, clock root |        |         |
++----------------+---------------+----------------------------------------------+--------+---------+
+
+The block holds about 112,000 cells as placed, with eight 256x128 and sixteen 256x64 SRAMs. M8 and
+M9 carry power only.
+
+The number of merge lanes in a slice is ``LANES`` in ``nbms_pkg``. It is 2 as planned, and 1 is the
+accepted fallback if the first synthesis shows the slice too large. A lane serves reads as well as
+writebacks, so at one lane both rates fall to four a cycle (interface specification, section 13).
+
+----------
+2 Memories
+----------
+
+The vector format, the merge and the field arithmetic are given in the interface specification,
+sections 3 to 5, and the symbol address map in its section 6. Inside a slice the local address is
+``la = a[12:2]``, and the memory group ``g = la[0]`` is the lane when ``LANES`` is 2. The SRAMs of a
+group are mapped as follows.
+
++-------+------------------+---------+----------------+--------------+-----------------------------+
+| Store | SRAM instance    | Macro   | Vectors a word | Word address | Position p, bits 32p+31:32p |
++=======+==================+=========+================+==============+=============================+
+| D     | ``u_d_ram_g``    | 256x128 | 4              | ``la[10:3]`` | ``la[2:1]``                 |
++-------+------------------+---------+----------------+--------------+-----------------------------+
+| E     | ``u_e_ram_g_b``, | 256x64  | 2              | ``la[9:2]``  | ``la[10]``                  |
+|       | b = ``la[1]``    |         |                |              |                             |
++-------+------------------+---------+----------------+--------------+-----------------------------+
+
+Each group holds 1,024 D vectors and 1,024 E vectors, and the eight groups of the four slices hold
+8,192 of each. Each SRAM stands behind a wrapper (``nbms_sram_256x128``, ``nbms_sram_256x64``) whose
+macro instance is ``u_ram``.
+
+The two vectors of an E word belong to symbols 4,096 addresses apart, so a sequential schedule never
+has both inside the hazard window. The four vectors of a D word belong to symbols 8 addresses apart
+and arrive on different beats of the detector pass. Each group therefore gathers them in a register
+and writes the word when position 3 arrives. At the end of the pass the sequencer pulses
+``ctl_flush``, and each partly gathered word is written with EMPTY in its unfilled positions, so
+that no symbol keeps the previous codeword's D.
+
+-----------------
+3 Decode pipeline
+-----------------
+
+Each crossbar lane takes one operation a cycle from the batch queue, a read or a write. A issued
+operation never stalls, so all lanes have the same fixed latency. The table counts rising edges of
+``core_clk`` with the request handshake at edge 0.
+
+====  ===========================================  ========================================
+Edge  Read request                                 Write message
+====  ===========================================  ========================================
+0     batch queue register                         batch queue register, error checks
+1     lane issue register (issue)            inverse multiply, lane issue register
+                                                   (issue)
+2     slice input register (``lane_`` pins)        slice input register
+3     D and E SRAM read                            E SRAM read
+4, 5  merge stages                                 merge stages
+6     slice output register (``lane_rsp_`` pins)   merge result register
+7     crossbar return register                     E write register
+8     multiply, port register (``dec_rsp_`` pins)  E SRAM write
+9     decoder samples the response                 none
+====  ===========================================  ========================================
+
+The slice reads E at issue plus 2 and writes it at issue plus 7. The bank rule and the hazard
+rule of the interface specification, section 9.2, follow from these two offsets. The bank rule keeps
+a read of a single-port E SRAM off the edge at which that SRAM is written, and the hazard rule keeps
+a request from reading a symbol or an E word that a write in flight has not yet stored. Because the
+distance of 5 between the E read and the E write is odd, writes whose banks alternate message by
+message never meet the bank rule. Any change to the pipeline must keep this distance odd.
+
+The sort in the merge sets the lane depth. It orders up to eight candidate sums, and its compare,
+add and sort are spread over the stages that end at edges 4, 5 and 6. The ordering of this pipeline
+and of the request path in front of it is model-checked as the Sylph-NBMS protocol model describes.
+
+-----------------------------
+4 Detector pass and sequencer
+-----------------------------
+
+The sweep sequencer runs one phase at a time (interface specification, section 7). It latches the
+codeword length N from the LENGTH register at the start of a detector pass or a decode phase, opens
+the ports of that phase, and at its end closes them and drains every accepted request. It drives
+``ctl_decode`` and ``ctl_length`` to the crossbar, and ``ctl_clear_valid``, ``ctl_clear_word`` and
+``ctl_flush`` to the slices.
+
+In a detector pass the converter turns ten bit LLRs into two symbol vectors a beat and writes them
+to D, and it marginalizes E into ten bit LLRs for the detector. Consecutive symbols lie in different
+slices, so each slice receives one D write and one E read every two beats on average. The converter
+reaches each slice over a separate ``conv_`` port, which takes one D write and one E read a cycle.
+The slice answers an E read two edges after its input register samples it, and the converter sends E
+reads ahead of the output so that output beats are continuous while the detector is ready.
+
+--------------------------
+5 Clocks, resets and modes
+--------------------------
+
+The block has two clocks, which are asynchronous to each other. The SDC uses the names below.
+
++----------------+----------------+-------------------+------------+-------------------------------+
+| Clock          | Port           | Mode func         | Mode shift | Domain                        |
++================+================+===================+============+===============================+
+| ``core_clk``   | ``core_clk``   | 980.39 ps (943.40 | 10 ns      | all logic but the register    |
+|                |                | ps after ECO)     |            | block                         |
++----------------+----------------+-------------------+------------+-------------------------------+
+| ``fabric_clk`` | ``fabric_clk`` | 4.000 ns          | 10 ns      | AHB-Lite register block       |
+|                |                |                   |            | (HCLK)                        |
++----------------+----------------+-------------------+------------+-------------------------------+
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV on cells and nets.
+Setup is closed at SS, 0.63 V and 100 C, and hold at the slow and the fast corner.
+
+Commands cross from the fabric to the core by a four-phase handshake. The fabric holds the command
+code and the length while its request is high, and the core takes them once its two-flop
+synchronizer shows the request. Status returns through two-flop synchronizers of values that the
+core holds, which are the phase, the four sticky error bits, core-in-reset and the acknowledge.
+
+The core reset ``core_rst_n`` is asserted asynchronously at the pin and released through
+``nbms_reset_sync``, two flops with asynchronous assertion. The synchronizer output is the
+synchronous reset of the top's core registers and the ``rst_n`` input of each partition, which
+registers it once inside. While that output is low it also forces every decoder and detector ready
+and valid output low at the top, so no port handshakes once the pin falls. The register block takes
+``ahb_hresetn`` directly as its synchronous reset, because AHB-Lite releases HRESETn on a clock edge
+and the first transfer after it must be captured. Registers that hold control state (valid bits,
+counters, phase and handshake state, SRAM enables) have a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Wide data registers have none, and every output that they feed is
+qualified by a reset control bit. The two flops of
+``nbms_reset_sync`` are the only flops with an asynchronous reset, and they are not scanned.
+
+The two modes hold the test inputs as follows.
+
+=====  ===========  =============  ====================================
+Mode   ``scan_en``  ``test_mode``  Use
+=====  ===========  =============  ====================================
+func   0            0              operation
+shift  1            1              scan shift at 100 MHz on both clocks
+=====  ===========  =============  ====================================
+
+With ``test_mode`` at 1 the reset synchronizer passes the pin straight through, so the tester
+controls the core reset.
+
+-----------------------
+6 Scan and clock gating
+-----------------------
+
+Full scan uses SDFH flops, whose chains invert at each stage. The flops are swapped after the
+floorplan and stitched by location after a first global placement. Each partition has four chains,
+and the top has four, three in the core domain and one in the fabric domain. This gives the 24
+chains of the top ports, which the integration notes list in section 6. A chain never mixes clock
+domains and never ends on the first stage of a synchronizer.
+
+Clock gates are ICGx1 cells behind ``nbms_clock_gate``, with the test enable on ``scan_en``, so that
+gated registers shift in scan mode. Each SRAM clock pin is tapped from the clock tree ahead of the
+register leaves, at least 55 ps before the registers at the fast corner and about 100 ps before them
+at the slow one (section 11.6).
+
+-----------
+7 Floorplan
+-----------
+
+7.1 Outline
+~~~~~~~~~~~
+
+The outline is an L, a rectangle of about 380 x 232 um with its northeast corner notched out by a
+third of the width (126.7 um) and 40% of the height (92.8 um). The soft detector sits in the notch,
+beside the analog front end. The sizes in this section rest on the cell-area estimates of section
+11, are derived again from the first synthesis, and are fixed at RTL freeze.
+
+7.2 Partitions
+~~~~~~~~~~~~~~
+
+The partitions stand in two rows with the bus spine between them. They are listed from west to east.
+
++--------+-------------------------+--------------+---------------------------+--------------------+
+| Row    | Partition or region     | Size (um)    | Orientation               | Port edge          |
++========+=========================+==============+===========================+====================+
+| north  | ``u_slice_0``, above    | 111 x 105    | mirrored about the x axis | south              |
+|        | ``u_xbar``              |              |                           |                    |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| north  | ``u_slice_1``           | 111 x 105    | mirrored about the x axis | south              |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| middle | bus spine               | 12 high      | none                      | none               |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| south  | west buffer strip (top  | about 6 wide | none                      | none               |
+|        | rows)                   |              |                           |                    |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| south  | ``u_xbar``              | 54 x 98      | as drawn                  | west (decoder),    |
+|        |                         |              |                           | north (all others) |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| south  | ``u_slice_2``           | 111 x 105    | as drawn                  | north              |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| south  | ``u_slice_3``           | 111 x 105    | as drawn                  | north              |
++--------+-------------------------+--------------+---------------------------+--------------------+
+| south  | top logic region, under | about 74     | none                      | none               |
+|        | the notch               | wide         |                           |                    |
++--------+-------------------------+--------------+---------------------------+--------------------+
+
+Every slice faces its port edge to the spine. The spine carries the lane buses from the crossbar in
+the west and the ``conv_`` buses from the converter at the notch's inner corner, and holds their
+repeaters, since there are no cell sites over the partitions. No channel between partitions is wider
+than 12 um. Top wires may run over the slices on M6 and M7 and over the crossbar on M7.
+
+The 840 decoder signals reach the crossbar's west edge through a strip of top rows about 6 um wide
+between the west die edge and the crossbar. The strip holds the top buffers that sign-off requires
+at each port. The detector pins stand on the two notch edges next to the converter, and the
+AHB-Lite, clock, reset and scan pins on the south edge under the notch. The integration notes,
+section 7, list the pin edges with their counts.
+
+7.3 Inside a slice
+~~~~~~~~~~~~~~~~~~
+
+Each slice holds two facing pairs of SRAMs, D and E of one lane together, with the lane's logic
+between the two sides of a pair. The macros have all their pins on one edge, on M4, and each macro
+faces its pins to its lane. From west to east a slice holds ``u_d_ram_0``, lane 0, the stacked
+``u_e_ram_0_0`` and ``u_e_ram_0_1``, then ``u_d_ram_1``, lane 1, and the stacked ``u_e_ram_1_0`` and
+``u_e_ram_1_1``. The E stack of lane 0 stands back to back with ``u_d_ram_1``. All macros sit flush
+with the core edge opposite the port edge, and a strip about 21 um deep along the port edge holds
+the boundary registers and the logic that the lanes share.
+
+7.4 Layers
+~~~~~~~~~~
+
+The routing layers of each level are listed below.
+
+==============  =============  =====================================
+Level           Signal layers  Power layers
+==============  =============  =====================================
+``nbms_slice``  M1 to M5       rails and M5 straps
+``nbms_xbar``   M1 to M6       rails and M6 straps
+``nbms_top``    M1 to M7       rails, straps, and the M8 and M9 mesh
+==============  =============  =====================================
+
+-------
+8 Power
+-------
+
+The top has an M8 and M9 mesh over the whole L. It is fed from the SoC's flip-chip bump array at the
+points that the top's sign-off configuration lists as ``power.sources``, on the straps under each
+bump, and not from every strap end. Via stacks drop from the mesh onto the slices' M5 straps, the
+crossbar's M6 straps and the top rows. In a slice the M5 straps cross the SRAMs' M4 supply pins. The
+static drop limit of 3% per rail is split as 2.0% for the top and 1.0% inside each partition
+(section 11.7).
+
+The SRAM's Liberty gives about 2.9 mW a macro at 1.02 GHz (estimate, from a typical-only model).
+Each SRAM must count at least 3.0 mW in the drop run. Sign-off adds ``power.macro_mw`` to the
+Liberty figure, so the slice's configuration sets ``power.macro_mw`` to any shortfall below 3.0 mW
+that the run's instance power shows.
+
+------------------------------
+9 Timing plan and ECO headroom
+------------------------------
+
+Each partition port is registered right behind its pin, so a path between levels runs from a
+register to a register across the top, which owns the wire. Timing is closed in both modes at the
+slow and the fast corner, with extracted parasitics, 5% OCV and the uncertainties of section 5.
+
+Before the RTL is frozen, the worst setup slack after placement at the slow corner, with scan flops,
+clock gates, OCV and uncertainty in, must be within 5% of the period, so no worse than -49 ps.
+
+The 1.06 GHz revision takes 36.99 ps off each core path (980.39 ps to 943.40 ps). It is reached in
+ECO rounds on the routed 1.02 GHz database, in which the RTL, outlines, pins, macro placement,
+partition port budgets and clock tree structure stay frozen. A round may resize cells, swap Vt, add
+buffers and move cells, up to 3% of each partition's instances, and adds no flops. Each round is
+proved equivalent to the frozen RTL and signed off again. To leave room for the rounds, the 1.02 GHz
+layout is repaired with a setup margin of at least 40 ps at each stage and closed with SLVT below
+20% of the cells at every level, against the limit of 35%. At freeze the routed endpoints with less
+than 37 ps of setup slack are counted per level and compared with the 3% budget (section 11.8).
+
+---------------
+10 Verification
+---------------
+
+The specification, the SystemVerilog reference model and the protocol model come before the RTL. The
+self-checking top-level testbench is written from the interface specification and tests the
+partitions where they stand. Its workload run prints the figures below as ``FIGURE name value``, and
+sign-off holds them to their bounds. Spans count inclusively, from the first edge to the last.
+
++--------------------------+---------------------------------------------------------------+-------+
+| Figure                   | Measured as                                                   | Bound |
++==========================+===============================================================+=======+
+| ``edge_write_cycles``    | first to last handshake of 24,576 write messages, port p      | 3,072 |
+|                          | writing addresses p + 8m without contention                   |       |
++--------------------------+---------------------------------------------------------------+-------+
+| ``edge_read_cycles``     | the same for 24,576 reads                                     | 3,072 |
++--------------------------+---------------------------------------------------------------+-------+
+| ``read_latency_cycles``  | longest time from handshake to sampled response in that read  | 12    |
+|                          | sweep, in edges                                               |       |
++--------------------------+---------------------------------------------------------------+-------+
+| ``merge_visible_cycles`` | least spacing from a write handshake to a read handshake of   | 9     |
+|                          | its symbol at which the read returns at the uncontended       |       |
+|                          | latency with the merge in it                                  |       |
++--------------------------+---------------------------------------------------------------+-------+
+| ``detector_in_cycles``   | first to last ``det_in`` beat of one 8,192-symbol pass        | 4,096 |
++--------------------------+---------------------------------------------------------------+-------+
+| ``detector_out_cycles``  | first to last ``det_out`` beat of the same pass               | 4,096 |
++--------------------------+---------------------------------------------------------------+-------+
+
+The workload includes idle cycles in its sweeps and a codeword shorter than 8,192 symbols. The other
+bench runs are visibility, contention, random, core_reset, ahb_reset, command_reset, registers and
+errors. The protocol models run with ``make model``, outside CI.
+
+----------------------------------
+11 Derivation of sizes and margins
+----------------------------------
+
+11.1 Partition outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell area grows by about 15% from the placed scan netlist to the routed database, with taps, the
+clock tree, and hold and repair buffers, and the utilization targets are measured on the routed
+database. Utilization is standard-cell area over the core area less the macros' area. The outlines
+are therefore sized for the estimated cell area plus 15%, as the table shows (all estimates).
+
++----------------+-----------+--------------+--------------+----------------+-------------+--------+
+| Partition      | Cell area | After growth | Outline (um) | Area less      | Utilization | Target |
+|                |           |              |              | macros         |             |        |
++================+===========+==============+==============+================+=============+========+
+| ``nbms_slice`` | 2,800 um2 | 3,220 um2    | 111 x 105    | 11,655 - 5,618 | 53.3%       | 54%    |
+|                |           |              |              | = 6,037 um2    |             |        |
++----------------+-----------+--------------+--------------+----------------+-------------+--------+
+| ``nbms_xbar``  | 2,400 um2 | 2,760 um2    | 54 x 98      | 5,292 um2      | 52.2%       | 52%    |
++----------------+-----------+--------------+--------------+----------------+-------------+--------+
+
+The slice's SRAM area is 2 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 um2. Its height is the 84 um of a D
+macro or of a stacked E pair plus the 21 um strip along the port edge. Its width is four macro
+columns of 16.72 um, 66.9 um in all, and two lane channels of about 22 um.
+
+11.2 Top outline
+~~~~~~~~~~~~~~~~
+
+The north row holds two slices and a 12 um channel, 234 um, and starts east of the 6 um strip, so it
+needs 240 um west of the notch. The notch starts at two thirds of the width, so the width must be at
+least 360 um, and 380 um leaves 13 um of top rows between ``u_slice_1`` and the notch. The south row
+holds the strip, the crossbar, two slices and two channels, 306 um, which leaves about 74 um for the
+top logic region under the notch. The two rows and the spine are 222 um high, and 232 um leaves
+10 um for the core margin and top rows along the north and south edges. The L covers
+88,160 - 11,755 = 76,405 um2, of which the partitions take 51,912 um2. The top's 12,000 cells need
+much less than the remainder, so the outline is set by the partitions and the notch.
+
+11.3 Throughput
+~~~~~~~~~~~~~~~
+
+A full codeword has 24,576 edge messages each way, 3,072 on each of the eight ports. When port p
+carries addresses with ``a[2:0] = p``, each port keeps one crossbar lane to itself, and a batch of
+eight writes or eight reads is issued in one cycle. The E bank bit ``a[3]`` alternates from one
+message to the next, and the odd distance of 5 keeps the bank rule from firing. The two symbols of
+an E word are 512 messages apart on a port, far outside the hazard window of five edges. The queue
+of four batches keeps the registered ready high in every cycle, so each sweep takes 3,072 cycles. An
+idle cycle in a sweep costs at most its own cycle and one two-cycle wait of the bank rule.
+
+A detector pass of 8,192 symbols at two symbols a beat takes 4,096 beats each way, since
+``det_in_ready`` stays high through the pass and ``det_out_valid`` stays high while the detector is
+ready.
+
+At one lane a slice, ports p and p + 4 share a lane, each batch takes two cycles, and a sweep takes
+at least 6,144 cycles each way. The bound of 3,072 cycles holds only at two lanes.
+
+11.4 Latencies
+~~~~~~~~~~~~~~
+
+An uncontended read is issued at edge 1 and follows the table of section 3, so the decoder
+samples its response at edge 9, three cycles inside the limit of 12. A write issued at edge 1
+writes E at edge 8. A read whose handshake comes 6 edges after the write's is issued at edge 7,
+when the write has left the hazard rule's window of five edges, and reads E at edge 9, after the
+write. It returns at the uncontended latency with the merge in it, so the visibility figure is 6
+against the limit of 9. Counted from the slice, the write reaches its input register at edge 2 and
+the read at edge 8, which is the same 6 cycles with the SRAM read included. A read 1 to 5 edges
+after the write is held by the hazard rule and returns the merged vector later.
+
+11.5 Port budgets
+~~~~~~~~~~~~~~~~~
+
+A top port's budget is the delay outside the block, counted from the mean clock arrival at the port
+registers. What remains of the period less the setup uncertainty is the path inside, which is the
+top buffer, the wire to the port register and its setup. The table lists both revisions.
+
+=========  ========  ===========  ============  ===============  ===========
+Interface  Revision  Period (ps)  Outside (ps)  Share of period  Inside (ps)
+=========  ========  ===========  ============  ===============  ===========
+Detector   1.02 GHz  980.39       345           35.19%           605.39
+Detector   1.06 GHz  943.40       330           34.98%           583.40
+Decoder    1.02 GHz  980.39       440           44.88%           510.39
+Decoder    1.06 GHz  943.40       425           45.05%           488.40
+AHB-Lite   both      4,000        2,000         50.00%           1,970
+=========  ========  ===========  ============  ===============  ===========
+
+The sign-off limits hold the detector ports to 34.97% and the decoder ports to 44.87% of the core
+period, just under the lower of the two revisions' shares, so one limit serves both. Each revision's
+configuration then tightens the delays to its exact figures. The decoder's port registers sit in the
+crossbar about 6 um behind the strip's buffers, and the detector's in the converter at the notch's
+inner corner, so each inside path is a buffer and a short wire.
+
+Partition ports are registered on both sides of the top wire. Each partition is constrained with
+680 ps outside on its inputs and outputs at both revisions. This leaves 270.39 ps inside at 1.02 GHz
+and 233.40 ps at 1.06 GHz, enough for a register and a buffer. The top's wire between two partition
+registers then has at least 980.39 - 30 - 2 x 270.39 = 409.6 ps at 1.02 GHz and 446.6 ps at
+1.06 GHz, for runs of up to about 250 um along the spine.
+
+11.6 SRAM clock tap
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs need 50 ps of hold on each input at every corner, and the hold uncertainty adds 8 ps, so
+an input must not change until 58 ps after the macro's clock edge. Their inputs come straight from
+registers, whose fastest clock-to-output delay and wire at the fast corner are about 20 ps
+(estimate). The macro's clock edge must therefore come at least 38 ps before the registers'. The tap
+is at least 55 ps early at the fast corner, which leaves at least 17 ps of hold slack on the 2,288
+SRAM input pins without hold buffers. A tap 50 ps early at the slow corner would be only about 28 ps
+early at the fast one and leave -10 to +5 ps. At the slow corner the tap is about 100 ps early. This
+costs the register-to-macro input paths 100 ps of setup, which they have to spare, and gives the
+same 100 ps to the read data path out of the macros. The SRAM has a typical-only model timed with a
+10% derate, so these figures are estimates.
+
+11.7 IR drop split
+~~~~~~~~~~~~~~~~~~
+
+A cell inside a partition sees the drop in the top's mesh down to the partition's straps plus the
+drop in the grid of the partition, so the two shares must add up to the limit of 3% per rail. The
+top carries the current of the whole block from the bumps over M9 and M8 and down the via stacks,
+while a partition spreads only its own current over straps at most about 111 um long. The split is
+therefore 2.0% for the top and 1.0% inside each partition. The drop runs use the workload's
+activity, with each SRAM counted at no less than 3.0 mW.
+
+11.8 ECO budget
+~~~~~~~~~~~~~~~
+
+The budget of 3% of the instances is about 600 changes in a slice or in the crossbar and 360 in the
+top (estimates from the planned cell counts). About seven changes mend one failing path (estimate),
+so 600 changes mend only 80 to 150 paths. An endpoint left with 0 to 37 ps of slack at 1.02 GHz
+fails at 1.06 GHz, so the count taken at freeze must stay well under 80 a partition. The 40 ps
+repair margin and the SLVT share below 20% are set for this, and the instance budget binds before
+the SLVT share does.
+
+-------------------
+12 Measured results
+-------------------
+
+Measured figures are in the run records under ``runs/``.
