@@ -26,3 +26,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# SRAM macros of the slices around it in the testbench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Partition port budgets: the top owns 30% of the period between two partition registers;
+# decoder pins take the top port's 440 ps plus 60 ps for the west buffer strip
+[[timing.port]]
+name      = ["dec_*"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5392]
+output_ns = [0.0, 0.7353]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4f_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, check and hand-off targets of every level
+# ----------------------------------------------------------------------------
+
+LEVELS     := nbms_slice nbms_xbar nbms_top
+LEVEL      ?= $(LEVELS)
+MAIN_LEVEL := nbms_slice
+TOP_LEVEL  := nbms_top
+
+include tools/flow.mk
+-include tools/layout.mk
+-include formal/model.mk
+
+# ----------------------------------------------------------------------------
+# Files that later stages leave, unless the layout include names others
+# ----------------------------------------------------------------------------
+
+$(foreach level,$(LEVELS),$(eval FINAL_DEF_$(level)     ?= build/$(level)/6_final.def))
+$(foreach level,$(LEVELS),$(eval FINAL_GDS_$(level)     ?= build/$(level)/6_final.gds))
+$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) ?= build/$(level)/6_final.v))
+$(foreach level,$(LEVELS),$(eval FINAL_SPEF_$(level)    ?= build/$(level)/6_final.spef))
+$(foreach level,$(LEVELS),$(eval VIEW_LEF_$(level)      ?= build/$(level)/views/$(level).lef))
+$(foreach level,$(LEVELS),$(eval VIEW_LIBS_$(level)     ?= $(foreach corner,slow typical fast,build/$(level)/views/$(level)_$(corner).lib)))
+
+# The early run reads the synthesized netlist until the layout include
+# names a placed DEF for the level
+$(foreach level,$(LEVELS),$(eval EARLY_INPUT_$(level) ?= build/$(level)/1_synth.v))
+
+# A top is signed off on its partitions' views
+SIGNOFF_INPUTS_nbms_slice ?= build/nbms_slice/1_synth.v $(FINAL_DEF_nbms_slice) $(FINAL_GDS_nbms_slice)
+SIGNOFF_INPUTS_nbms_xbar  ?= build/nbms_xbar/1_synth.v $(FINAL_DEF_nbms_xbar) $(FINAL_GDS_nbms_xbar)
+SIGNOFF_INPUTS_nbms_top   ?= build/nbms_top/1_synth.v $(FINAL_DEF_nbms_top) $(FINAL_GDS_nbms_top) \
+                             $(foreach block,nbms_slice nbms_xbar,$(VIEW_LEF_$(block)) $(VIEW_LIBS_$(block)))
+
+# ECO configurations and the project's own sign-off scripts join here
+SIGNOFF_EXTRA   ?=
+SIGNOFF_SCRIPTS ?=
+
+.DEFAULT_GOAL := synth
+.PHONY: synth synth-summary equiv sim model early ci signoff views clean \
+        $(LEVELS:=.synth) $(LEVELS:=.equiv) $(LEVELS:=.early) $(LEVELS:=.signoff) \
+        ci-checks ci-place ci-equiv ci-floorplan
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(foreach level,$(LEVEL),build/$(level)/1_synth.v)
+	@$(MAKE) --no-print-directory synth-summary
+
+$(LEVELS:=.synth): %.synth: build/%/1_synth.v
+
+synth-summary: build/flow_synth/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence, simulation and protocol models
+# ----------------------------------------------------------------------------
+
+equiv: $(foreach level,$(LEVEL),build/$(level)/eq/verdict)
+
+$(LEVELS:=.equiv): %.equiv: build/%/eq/verdict
+
+sim: sim-rtl
+
+ifeq ($(wildcard formal/model.mk),)
+model:
+	@echo "model: formal/model.mk does not exist yet" >&2; exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# ----------------------------------------------------------------------------
+
+early: $(LEVELS:=.early)
+
+$(foreach level,$(LEVELS),$(eval $(level).early: $(EARLY_INPUT_$(level))))
+$(LEVELS:=.early):
+	signoff run signoff/$(basename $@).toml --early $(EARLY_INPUT_$(basename $@))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The layout include sets CI_PLACE to the placed design of the main
+# partition, EQUIV_NETLIST_$(MAIN_LEVEL) to its netlist, and CI_FLOORPLAN
+# to the check of the floorplan and scan targets
+CI_CHECKS    ?= lock,design,bench
+CI_PLACE     ?=
+CI_FLOORPLAN ?=
+
+ci: ci-checks ci-place ci-equiv early ci-floorplan
+
+ci-checks:
+	@for level in $(LEVELS); do \
+	   signoff run signoff/$$level.toml --only $(CI_CHECKS) || exit 1; \
+	 done
+
+ifeq ($(CI_PLACE),)
+ci-place:
+	@echo "ci: the layout include names no placement of $(MAIN_LEVEL) (CI_PLACE)" >&2; exit 1
+else
+ci-place: $(CI_PLACE)
+endif
+
+ci-equiv: ci-place
+	@$(MAKE) --no-print-directory $(MAIN_LEVEL).equiv
+
+ifeq ($(CI_FLOORPLAN),)
+ci-floorplan:
+	@echo "ci: the layout include names no floorplan and scan check (CI_FLOORPLAN)" >&2; exit 1
+else
+ci-floorplan: ci-place
+	$(CI_FLOORPLAN)
+endif
+
+# ----------------------------------------------------------------------------
+# Full sign-off, partitions before the top
+# ----------------------------------------------------------------------------
+
+signoff: $(LEVELS:=.signoff)
+	@for config in $(SIGNOFF_EXTRA); do signoff run $$config || exit 1; done
+	@for script in $(SIGNOFF_SCRIPTS); do $$script || exit 1; done
+
+nbms_top.signoff: nbms_slice.signoff nbms_xbar.signoff
+
+$(foreach level,$(LEVELS),$(eval $(level).signoff: $(SIGNOFF_INPUTS_$(level))))
+$(LEVELS:=.signoff):
+	signoff run signoff/$(basename $@).toml
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+
+VIEWS := $(addprefix build/views/$(TOP_LEVEL),.gds .lef .v .spef .func.sdc .shift.sdc \
+           $(foreach corner,slow typical fast,_$(corner).lib))
+
+views: $(VIEWS)
+
+build/views/$(TOP_LEVEL).gds: $(FINAL_GDS_$(TOP_LEVEL))
+build/views/$(TOP_LEVEL).lef: $(VIEW_LEF_$(TOP_LEVEL))
+build/views/$(TOP_LEVEL).v: $(FINAL_NETLIST_$(TOP_LEVEL))
+build/views/$(TOP_LEVEL).spef: $(FINAL_SPEF_$(TOP_LEVEL))
+build/views/$(TOP_LEVEL).func.sdc: constraints/$(TOP_LEVEL).func.sdc
+build/views/$(TOP_LEVEL).shift.sdc: constraints/$(TOP_LEVEL).shift.sdc
+$(foreach corner,slow typical fast,$(eval build/views/$(TOP_LEVEL)_$(corner).lib: build/$(TOP_LEVEL)/views/$(TOP_LEVEL)_$(corner).lib))
+
+$(VIEWS):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) flow_synth/summary.txt sim views)
