@@ -32,11 +32,11 @@ argument, the protocol models run with ``make model``, and run records are kept 
 |         | in reset for two more   |          |                         |                         |
 |         | edges.                  |          |                         |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+
-| DR-3    | With per-port queues    | high     | Batches are issued  | request-path protocol   |
+| DR-3    | With per-port queues    | high     | Batches are issued      | request-path protocol   |
 |         | and round robin, a read |          | in acceptance order,    | model,                  |
 |         | accepted 9 cycles after |          | with a fixed order      | ``+test=contention``    |
 |         | a write to its symbol   |          | inside a batch.         |                         |
-|         | could be issued 7   |          |                         |                         |
+|         | could be issued 7       |          |                         |                         |
 |         | cycles before it, and   |          |                         |                         |
 |         | two writes could swap.  |          |                         |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+
@@ -63,8 +63,8 @@ argument, the protocol models run with ``make model``, and run records are kept 
 +---------+-------------------------+----------+-------------------------+-------------------------+
 | DR-7    | The cycle table wrote E | medium   | The table is derived    | ``+test=visibility``    |
 |         | at edge 9, an even      |          | from the E read at      | (spacings 1 to 12)      |
-|         | distance from the read, |          | issue plus 2 and the |                         |
-|         | and the visibility      |          | E write at issue     |                         |
+|         | distance from the read, |          | issue plus 2 and the    |                         |
+|         | and the visibility      |          | E write at issue        |                         |
 |         | figure could not detect |          | plus 7, and the figure  |                         |
 |         | it.                     |          | requires the            |                         |
 |         |                         |          | uncontended latency.    |                         |

@@ -236,7 +236,8 @@ ignored except in LENGTH and COMMAND.
 +--------+------------+-------------+-------------------------+------------------------------------+
 
 The STATUS fields are listed below. All but CMD_PENDING come from the core through two-flop
-synchronizers and lag it by two or three ``fabric_clk`` cycles.
+synchronizers and lag it by two or three ``fabric_clk`` cycles. A read returns STATUS as it stands
+in the address phase of the read.
 
 ===  ===========  ==============================================================================
 Bit  Name         Meaning
@@ -257,52 +258,58 @@ synchronized acknowledge are both low again. By then the core has acted on the c
 it. The sticky error bits are kept in the core, so a core reset clears them and a fabric reset does
 not.
 
-The outcome of each kind of access is listed below. OKAY responses have no wait state. ERROR is the
-two-cycle response, ``ahb_hreadyout`` low with ``ahb_hresp`` high and then both high, and a transfer
-answered with ERROR changes nothing.
+The outcome of each kind of access is listed below. The value written to LENGTH or COMMAND is
+registered and checked in one wait state, and every other check is made in the address phase, so no
+other access waits. ERROR is the two-cycle response, ``ahb_hreadyout`` low with ``ahb_hresp`` high
+and then both high, and it follows the wait state where there is one. A transfer answered with ERROR
+changes nothing. ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq`` come from registers,
+so no input reaches them in the cycle in which it arrives.
 
-+----------------------------------------------+----------+----------------------------------------+
-| Access                                       | Response | Effect                                 |
-+==============================================+==========+========================================+
-| HTRANS IDLE or BUSY                          | OKAY     | none                                   |
-+----------------------------------------------+----------+----------------------------------------+
-| word read of a register in the map           | OKAY     | the register's value (COMMAND reads 0) |
-+----------------------------------------------+----------+----------------------------------------+
-| word write of LENGTH with an even value from | OKAY     | LENGTH takes it                        |
-| 2 to 8,192                                   |          |                                        |
-+----------------------------------------------+----------+----------------------------------------+
-| word write of IRQ_ENABLE                     | OKAY     | IRQ_ENABLE takes bits 1:0              |
-+----------------------------------------------+----------+----------------------------------------+
-| word write of IRQ_STATUS                     | OKAY     | bits written with 1 are cleared        |
-+----------------------------------------------+----------+----------------------------------------+
-| word write of COMMAND with a value from 1 to | OKAY     | the command is sent to the core        |
-| 5, CMD_PENDING and CORE_RESET both 0         |          |                                        |
-+----------------------------------------------+----------+----------------------------------------+
-| HSIZE other than word                        | ERROR    | none                                   |
-+----------------------------------------------+----------+----------------------------------------+
-| offset not in the map, unaligned offsets     | ERROR    | none                                   |
-| included                                     |          |                                        |
-+----------------------------------------------+----------+----------------------------------------+
-| write to ID, CONFIG or STATUS                | ERROR    | none                                   |
-+----------------------------------------------+----------+----------------------------------------+
-| write to LENGTH of any other value           | ERROR    | LENGTH unchanged                       |
-+----------------------------------------------+----------+----------------------------------------+
-| write to COMMAND of any other value          | ERROR    | discarded                              |
-+----------------------------------------------+----------+----------------------------------------+
-| write to COMMAND while CMD_PENDING or        | ERROR    | discarded                              |
-| CORE_RESET is 1                              |          |                                        |
-+----------------------------------------------+----------+----------------------------------------+
++--------------------------------------------+----------+-------------+----------------------------+
+| Access                                     | Response | Wait states | Effect                     |
++============================================+==========+=============+============================+
+| HTRANS IDLE or BUSY                        | OKAY     | 0           | none                       |
++--------------------------------------------+----------+-------------+----------------------------+
+| word read of a register in the map         | OKAY     | 0           | the register's value       |
+|                                            |          |             | (COMMAND reads 0)          |
++--------------------------------------------+----------+-------------+----------------------------+
+| word write of LENGTH with an even value    | OKAY     | 1           | LENGTH takes it            |
+| from 2 to 8,192                            |          |             |                            |
++--------------------------------------------+----------+-------------+----------------------------+
+| word write of IRQ_ENABLE                   | OKAY     | 0           | IRQ_ENABLE takes bits 1:0  |
++--------------------------------------------+----------+-------------+----------------------------+
+| word write of IRQ_STATUS                   | OKAY     | 0           | bits written with 1 are    |
+|                                            |          |             | cleared                    |
++--------------------------------------------+----------+-------------+----------------------------+
+| word write of COMMAND with a value from 1  | OKAY     | 1           | the command is sent to the |
+| to 5, CMD_PENDING and CORE_RESET both 0    |          |             | core                       |
++--------------------------------------------+----------+-------------+----------------------------+
+| HSIZE other than word                      | ERROR    | 0           | none                       |
++--------------------------------------------+----------+-------------+----------------------------+
+| offset not in the map, unaligned offsets   | ERROR    | 0           | none                       |
+| included                                   |          |             |                            |
++--------------------------------------------+----------+-------------+----------------------------+
+| write to ID, CONFIG or STATUS              | ERROR    | 0           | none                       |
++--------------------------------------------+----------+-------------+----------------------------+
+| write to LENGTH of any other value         | ERROR    | 1           | LENGTH unchanged           |
++--------------------------------------------+----------+-------------+----------------------------+
+| write to COMMAND of any other value,       | ERROR    | 1           | discarded                  |
+| CMD_PENDING and CORE_RESET both 0          |          |             |                            |
++--------------------------------------------+----------+-------------+----------------------------+
+| write to COMMAND while CMD_PENDING or      | ERROR    | 0           | discarded                  |
+| CORE_RESET is 1                            |          |             |                            |
++--------------------------------------------+----------+-------------+----------------------------+
 
-The value of a LENGTH or COMMAND write is the whole 32-bit ``ahb_hwdata`` word, so a write with an
-upper bit set answers ERROR. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and
+Only the register's field is taken from a LENGTH or COMMAND write (``ahb_hwdata[13:0]`` and
+``ahb_hwdata[2:0]``), and the bits above it are ignored. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high at a rising edge. SEQ is handled as NONSEQ, and HBURST and HPROT are
-ignored. A COMMAND write answered with ERROR never reaches the core and sets no status bit.
+ignored. A COMMAND write is refused on CMD_PENDING and CORE_RESET as they stand in its address
+phase. A COMMAND write answered with ERROR never reaches the core and sets no status bit.
 
 IRQ_STATUS.DONE is set when the synchronized phase bits go from non-zero to all zero, which happens
 when a phase ends and when a core reset stops a phase. IRQ_STATUS.ERROR is set when any of
 STATUS[11:8] rises as the fabric sees it. An event in the same cycle as a write that clears its bit
-leaves the bit set. ``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, and it
-comes from a register.
+leaves the bit set. ``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE.
 
 -------------------
 9 Decoder interface
@@ -356,7 +363,7 @@ section 9.2, so no order is left free. The outcomes where requests meet are list
 | batches                                       | read accepted after the write returns the merged |
 |                                               | vector and a read accepted before it does not    |
 +-----------------------------------------------+--------------------------------------------------+
-| read and write of one symbol, in one batch    | the write is issued first, and the read      |
+| read and write of one symbol, in one batch    | the write is issued first, and the read          |
 |                                               | returns the merged vector                        |
 +-----------------------------------------------+--------------------------------------------------+
 | two writes to one symbol or one E word, in    | the lower port goes first, and the second write  |
@@ -560,7 +567,7 @@ detector valid in the first cycle after that is not taken, because the phase is 
 ``ahb_hresetn`` must be low at one or more rising edges of ``fabric_clk``. At such an edge the
 register block takes no transfer, and it drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and
 ``irq`` low. LENGTH returns to 8,192, IRQ_ENABLE and IRQ_STATUS to 0, and the request of the
-crossing to 0.
+crossing to 0. A LENGTH or COMMAND write whose wait state ends at such an edge is dropped.
 
 The core runs on. A running phase continues with its latched N, and decoder and detector traffic is
 not affected. A command whose write completed before the reset has held its request for at least one

@@ -36,7 +36,7 @@ planned sizes are listed below.
 |                | to            | 256x64 SRAMs of E, D gathering               | M5     |         |
 |                | ``u_slice_3`` |                                              |        |         |
 +----------------+---------------+----------------------------------------------+--------+---------+
-| ``nbms_xbar``  | ``u_xbar``    | batch queue, lane issue logic, GF(32)     | M1 to  | 20,000  |
+| ``nbms_xbar``  | ``u_xbar``    | batch queue, lane issue logic, GF(32)        | M1 to  | 20,000  |
 |                |               | multipliers in both directions, error checks | M6     |         |
 +----------------+---------------+----------------------------------------------+--------+---------+
 | ``nbms_top``   | top           | detector converter, sweep sequencer,         | M1 to  | 12,000  |
@@ -92,7 +92,7 @@ operation never stalls, so all lanes have the same fixed latency. The table coun
 Edge  Read request                                 Write message
 ====  ===========================================  ========================================
 0     batch queue register                         batch queue register, error checks
-1     lane issue register (issue)            inverse multiply, lane issue register
+1     lane issue register (issue)                  inverse multiply, lane issue register
                                                    (issue)
 2     slice input register (``lane_`` pins)        slice input register
 3     D and E SRAM read                            E SRAM read
