@@ -30,9 +30,6 @@ set_case_analysis 0 [get_ports scan_en]
 # The tester holds the scan inputs low outside scan shift
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# Scan outputs carry no functional data, and the shift mode times them
-set_false_path -to [get_ports {scan_out[*]}]
-
 # ----------------------------------------------------------------------------
 # Boundary cells
 # ----------------------------------------------------------------------------
@@ -107,3 +104,14 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk]   -
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Scan outputs, from the last register of each chain. In functional mode
+# they carry no data that the SoC reads, so they get half a period.
+set scan_budget_core   [expr {0.5 * $core_period}]
+set scan_budget_fabric [expr {0.5 * $fabric_period}]
+set fabric_scan_output [get_ports {scan_out[23]}]
+set core_scan_outputs  [delete_from_list [get_ports {scan_out[*]}] $fabric_scan_output]
+set_output_delay {*}$core_edge   -max $scan_budget_core   $core_scan_outputs
+set_output_delay {*}$core_edge   -min 0                   $core_scan_outputs
+set_output_delay {*}$fabric_edge -max $scan_budget_fabric $fabric_scan_output
+set_output_delay {*}$fabric_edge -min 0                   $fabric_scan_output

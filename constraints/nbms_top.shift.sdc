@@ -21,7 +21,7 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Test mode is a static strap, high through a scan session
+# Test mode is a static strap, high through scan testing
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

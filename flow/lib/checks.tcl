@@ -1,0 +1,222 @@
+# ------------------------------------------------------------------------------
+# checks.tcl
+# Floorplan and placement checks that fail a stage
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+# Every hard macro and hardened block is placed and fixed inside the core,
+# overlaps no other macro and has an orientation its LEF allows.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set failures {}
+  set macros {}
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {$status ni {FIRM LOCKED COVER}} {
+      lappend failures "macro $name is $status, not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend failures "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+      lappend failures "macro $name is off the manufacturing grid"
+    }
+    set master [$inst getMaster]
+    set orient [$inst getOrient]
+    if {($orient in {MX R180} && ![$master getSymmetryX]) \
+        || ($orient in {MY R180} && ![$master getSymmetryY]) \
+        || ($orient ni {R0 MX MY R180} && ![$master getSymmetryR90])} {
+      lappend failures "macro $name has an orientation $orient that its LEF does not allow"
+    }
+  }
+
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set box_a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set box_b [[lindex $macros $j] getBBox]
+      if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] \
+          && [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+        lappend failures "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      }
+    }
+  }
+  return $failures
+}
+
+# ==============================================================================
+# Supplies
+# ==============================================================================
+
+# Every supply pin sits on a net, and each supply net forms one grid that
+# reaches its pins.
+proc check_supplies {supply_nets} {
+  set failures {}
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+        if {$unconnected <= 10} {
+          lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+      }
+    }
+  }
+  if {$unconnected > 10} {
+    lappend failures "[expr {$unconnected - 10}] more supply pins are unconnected"
+  }
+  foreach net $supply_nets {
+    if {[catch {check_power_grid -net $net} message]} {
+      lappend failures "supply grid $net: $message"
+    }
+  }
+  return $failures
+}
+
+# ==============================================================================
+# Taps
+# ==============================================================================
+
+# Each standard cell lies within the kit's distance of a tap in its own row.
+proc check_tap_distance {limit} {
+  set block [ord::get_db_block]
+  array set taps {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    set row [[$inst getBBox] yMin]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      lappend taps($row) $x
+    } else {
+      lappend cells [list [$inst getName] $x $row]
+    }
+  }
+  set reach [dbu $limit]
+  set far 0
+  set worst {}
+  foreach cell $cells {
+    lassign $cell name x row
+    set nearest 1e12
+    if {[info exists taps($row)]} {
+      foreach tap_x $taps($row) {
+        set nearest [expr {min($nearest, abs($tap_x - $x))}]
+      }
+    }
+    if {$nearest > $reach} {
+      incr far
+      if {[llength $worst] < 5} {
+        lappend worst $name
+      }
+    }
+  }
+  if {$far > 0} {
+    return [list "$far cells lie more than $limit um from a tap in their row, such as $worst"]
+  }
+  return {}
+}
+
+# ==============================================================================
+# Constraints
+# ==============================================================================
+
+# A hardened block without a timing view is a black box, so the endpoints
+# that only it drives are unconstrained until its view is read
+proc driven_by_black_boxes {endpoint} {
+  set block [ord::get_db_block]
+  set objects [get_pins -quiet $endpoint]
+  if {[llength $objects] == 0} {
+    set objects [get_ports $endpoint]
+  }
+  set startpoints [get_fanin -to $objects -startpoints_only -flat]
+  if {[llength $startpoints] == 0} {
+    return 0
+  }
+  foreach startpoint $startpoints {
+    set name [get_full_name $startpoint]
+    set slash [string last "/" $name]
+    if {$slash < 0} {
+      return 0
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock] \
+        || [llength [get_lib_cells -quiet */[[$inst getMaster] getName]]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Unconstrained endpoints, unclocked registers and loops, as check_setup
+# lists them. Endpoints that only another mode times, such as the scan
+# outputs under a functional false path, are named by pattern and pass.
+proc check_constraints {report_file other_mode_endpoints} {
+  tee -quiet -variable setup_report \
+    {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+
+  set failures {}
+  set waiting {}
+  set heading ""
+  foreach line [split $setup_report "\n"] {
+    if {[regexp {^\s*$} $line]} {
+      continue
+    }
+    if {![regexp {^\s} $line]} {
+      set heading [string trim $line]
+      if {![regexp {unconstrained endpoints} $heading]} {
+        lappend failures "constraints: $heading"
+      }
+      continue
+    }
+    set item [string trim $line]
+    if {[regexp {unconstrained endpoints} $heading]} {
+      set covered 0
+      foreach pattern $other_mode_endpoints {
+        if {[string match $pattern $item]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      if {[driven_by_black_boxes $item]} {
+        lappend waiting $item
+      } else {
+        lappend failures "constraints: unconstrained endpoint $item"
+      }
+    } else {
+      lappend failures "constraints: $heading $item"
+    }
+  }
+
+  set report [open $report_file w]
+  puts $report $setup_report
+  if {[llength $waiting] > 0} {
+    puts $report "Driven only by hardened blocks without a timing view: [llength $waiting]"
+    foreach item $waiting {
+      puts $report "  $item"
+    }
+  }
+  close $report
+  if {[llength $waiting] > 0} {
+    puts "check: [llength $waiting] endpoints wait for the timing views of hardened blocks"
+  }
+  return $failures
+}

@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------------
+# setup.tcl
+# Bank slice layout settings
+# ------------------------------------------------------------------------------
+
+set design nbms_slice
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# Standard-cell area (SRAMs left out) and registers of the first synthesis.
+# Each register grows by 0.0729 um2 when it becomes a scan flop, and the
+# outline keeps 15% more for taps, the clock tree and repair buffers up to
+# the routed database.
+set synth_cell_area    1051.5
+set synth_registers    1970
+set scan_flop_growth   0.0729
+set cell_growth        1.15
+set target_utilization 0.54
+
+# The port strip holds about 270 boundary registers and their port buffers,
+# which fill a few of its 20 rows, and the lane channel must keep room for
+# the lane logic between the two SRAM halos
+set strip_height       5.4
+set min_lane_width     8.0
+
+# Die margin around the core, and the snap of the die so that a mirrored
+# copy at the top keeps its pins and straps on the top's tracks
+set core_margin        0.54
+set die_step_x         0.432
+set die_step_y         2.16
+
+# ==============================================================================
+# SRAMs
+# ==============================================================================
+
+set d_ram_master       fakeram_256x128
+set e_ram_master       fakeram_256x64
+
+# Rows are cut this far from an SRAM, which keeps its pin edge reachable
+set sram_halo_x        1.08
+set sram_halo_y        0.54
+
+# ==============================================================================
+# Pins and layers
+# ==============================================================================
+
+# The port edge faces the top's spine from the south row. The north row at
+# the top is placed mirrored about x, so its port edge faces south.
+set port_edge          top
+set pin_layer_hor      M4
+set pin_layer_ver      M5
+
+# Every signal pin stands on the port edge
+set pin_sides        {* north}
+
+set min_signal_layer   M2
+set max_signal_layer   M5
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+set supply_nets        {VDD VSS}
+set strap_layer        M5
+set strap_width        0.12
+set strap_spacing      0.072
+set strap_pitch        5.4
+set tap_distance       25
+set tap_limit          30
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set scan_enable_port   scan_en
+set scan_chain_plan    {core_clk {0 1 2 3}}
+set scan_port_edge     north
+set sync_first_stage   {*stage1_q*}
+
+# Endpoints that only the shift mode times: none, since the functional SDC
+# gives the scan outputs a budget too
+set other_mode_endpoints {}
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set place_density      0.62

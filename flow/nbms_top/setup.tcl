@@ -1,0 +1,101 @@
+# ------------------------------------------------------------------------------
+# setup.tcl
+# Top level layout settings
+# ------------------------------------------------------------------------------
+
+set design nbms_top
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# The outline is a rectangle with its northeast corner notched out, a third
+# of the width and 40% of the height. The partitions stand in two rows and
+# set its size, see floorplan.tcl.
+set notch_width_share  [expr {1.0 / 3}]
+set notch_height_share 0.4
+
+# Strip of top rows for the decoder port buffers between the west die edge
+# and the crossbar, the spine between the rows, the gap between partitions
+# in a row, and the channel between u_slice_1 and the notch, which holds the
+# detector output buffers
+set west_strip_width   6.048
+set spine_width        12.0
+set block_gap          2.16
+set notch_channel      6.048
+set die_margin         1.08
+
+# Partition origins on the grid of the partitions' own pin tracks and rows
+set block_step_x       0.432
+set block_step_y       0.192
+
+# Die snap: the notch's corner falls on the site grid and on an even row
+set die_step_x         1.296
+set die_step_y         0.9
+
+# ==============================================================================
+# Partitions
+# ==============================================================================
+
+set slice_master       nbms_slice
+set xbar_master        nbms_xbar
+
+# Rows are cut this far from a partition
+set block_halo         0.54
+
+# ==============================================================================
+# Pins and layers
+# ==============================================================================
+
+set pin_layers_hor     {M4 M6}
+set pin_layers_ver     {M5 M7}
+
+# Detector pins on the notch edges, decoder pins on the west edge, the
+# rest on the south edge
+set pin_sides        {det_* notch dec_* west * south}
+
+set min_signal_layer   M2
+set max_signal_layer   M7
+
+# Detector pins start this far from the notch's inner corner, one every
+# few tracks along each notch edge
+set notch_pin_offset   1.0
+set notch_pin_tracks   4
+set notch_pin_length   0.2
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# M1 and M2 rails and M5 straps in the top's own rows, and an M8 and M9
+# mesh over the whole L that drops by via stacks onto the slices' M5 straps,
+# the crossbar's M6 straps and the top's M5 straps
+set supply_nets        {VDD VSS}
+set strap_width        0.12
+set strap_spacing      0.072
+set strap_pitch        5.4
+set mesh_width         1.6
+set mesh_spacing       0.4
+set mesh_pitch         21.6
+set tap_distance       25
+set tap_limit          30
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# The top's own flops form three core chains and one fabric chain. The
+# partitions' chains pass straight through to their own ports.
+set scan_enable_port   scan_en
+set scan_chain_plan    {core_clk {20 21 22} fabric_clk {23}}
+set scan_port_edge     south
+set sync_first_stage   {*stage1_q*}
+
+# Every endpoint is constrained in the functional SDC
+set other_mode_endpoints {}
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set place_density      0.60

@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------------------
+# setup.tcl
+# Permutation crossbar layout settings
+# ------------------------------------------------------------------------------
+
+set design nbms_xbar
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# Standard-cell area and registers of the first synthesis. Each register
+# grows by 0.0729 um2 when it becomes a scan flop, and the outline keeps 15%
+# more for taps, the clock tree and repair buffers up to the routed database.
+set synth_cell_area    2557.2
+set synth_registers    4229
+set scan_flop_growth   0.0729
+set cell_growth        1.15
+set target_utilization 0.52
+
+# The crossbar stands in the south row beside the slices and takes their
+# die height, one D SRAM (84 um) with the slice's port strip and margins, so
+# that the row leaves no channel above or below it. The width follows from
+# the area.
+set die_height         90.72
+set core_margin        0.54
+set die_step_x         0.432
+
+# ==============================================================================
+# Pins and layers
+# ==============================================================================
+
+# Decoder ports on the west edge, which faces the top's port buffer strip.
+# Lane, sequencer, clock, reset and scan pins face the spine on the north.
+set decoder_edge       left
+set spine_edge         top
+set pin_layers_hor     {M4 M6}
+set pin_layers_ver     {M3 M5}
+
+# Decoder pins on the west edge, all others on the spine edge
+set pin_sides        {dec_* west * north}
+
+set min_signal_layer   M2
+set max_signal_layer   M6
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# M5 straps tie the rails together, and M6 straps across them are the
+# block's supply pins, which the top's M9 straps cross with via stacks
+set supply_nets        {VDD VSS}
+set tie_strap_layer    M5
+set tie_strap_width    0.12
+set tie_strap_spacing  0.072
+set tie_strap_pitch    5.4
+set pin_strap_layer    M6
+set pin_strap_width    0.288
+set pin_strap_spacing  0.096
+set pin_strap_pitch    5.4
+set tap_distance       25
+set tap_limit          30
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set scan_enable_port   scan_en
+set scan_chain_plan    {core_clk {0 1 2 3}}
+set scan_port_edge     north
+set sync_first_stage   {*stage1_q*}
+
+# Endpoints that only the shift mode times: none, since the functional SDC
+# gives the scan outputs a budget too
+set other_mode_endpoints {}
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set place_density      0.60
