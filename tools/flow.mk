@@ -18,7 +18,7 @@ THREADS   ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
-SDC_HELPER   := /opt/signoff/sdc.tcl
+SDC_LIBRARY   := /opt/signoff/sdc.tcl
 export PLATFORM_DIR THREADS
 
 # Slow-corner libraries that synthesis reads, with the SRAM views last
@@ -79,7 +79,7 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -n 1)
 
 define synth_rules
 build/$(1)/synth.stamp: FORCE
-	$$(call content_stamp,$$@,tools/synth.tcl constraints/$(1).func.sdc $(SDC_HELPER) $$(wildcard designs/$(1).json) $$(call level_files,$(1)) $(SYNTH_KIT),$(1) $$(SYNTH_VERSION))
+	$$(call content_stamp,$$@,tools/synth.tcl constraints/$(1).func.sdc $(SDC_LIBRARY) $$(wildcard designs/$(1).json) $$(call level_files,$(1)) $(SYNTH_KIT),$(1) $$(SYNTH_VERSION))
 
 build/$(1)/1_synth.v: build/$(1)/synth.stamp
 	@echo "synthesis: $(1)"
