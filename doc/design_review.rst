@@ -57,9 +57,9 @@ argument, the protocol models run with ``make model``, and run records are kept 
 +---------+-------------------------+----------+-------------------------+-------------------------+
 | DR-6    | After one idle cycle    | high     | A bank-rule hit holds   | ``+test=workload``      |
 |         | the bank hold fired     |          | the lane for two cycles | (idle cycles),          |
-|         | every third cycle, and  |          | (3,076 cycles in the    | lane-pipeline protocol  |
-|         | 3,072 writes took 4,607 |          | same case).             | model                   |
-|         | cycles.                 |          |                         |                         |
+|         | every third cycle, and  |          | (3,077 cycles in the    | lane-pipeline protocol  |
+|         | 3,072 writes took 4,607 |          | same case, by the       | model                   |
+|         | cycles.                 |          | protocol model).        |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+
 | DR-7    | The cycle table wrote E | medium   | The table is derived    | ``+test=visibility``    |
 |         | at edge 9, an even      |          | from the E read at      | (spacings 1 to 12)      |

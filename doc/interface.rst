@@ -411,7 +411,10 @@ returns at latency 9 with the merge in it.
 
 When port p carries addresses with ``a[2:0] = p`` and no port idles, a batch is issued in each
 cycle, ready stays high, and 24,576 messages pass in 3,072 cycles each way. An idle cycle costs at
-most its own cycle and one two-cycle wait of the bank rule.
+most its own cycle and two two-cycle waits of the bank rule, since the request at the head of a lane
+can meet the bank rule against the write five edges back and again against the write two messages
+later (Sylph-NBMS protocol model, section 2). A bank wait counts as contention, so a read that
+follows an idle cycle in a write stream can return later than 9 edges (13 in the worst case).
 
 ---------------------
 10 Detector interface

@@ -386,7 +386,8 @@ eight writes or eight reads is issued in one cycle. The E bank bit ``a[3]`` alte
 message to the next, and the odd distance of 5 keeps the bank rule from firing. The two symbols of
 an E word are 512 messages apart on a port, far outside the hazard window of five edges. The queue
 of four batches keeps the registered ready high in every cycle, so each sweep takes 3,072 cycles. An
-idle cycle in a sweep costs at most its own cycle and one two-cycle wait of the bank rule.
+idle cycle in a sweep costs at most its own cycle and two two-cycle waits of the bank rule, as the
+lane-pipeline protocol model shows.
 
 A detector pass of 8,192 symbols at two symbols a beat takes 4,096 beats each way, since
 ``det_in_ready`` stays high through the pass and ``det_out_valid`` stays high while the detector is
