@@ -40,7 +40,7 @@ SIGNOFF_SCRIPTS ?=
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-summary equiv sim model early ci signoff views clean \
         $(LEVELS:=.synth) $(LEVELS:=.equiv) $(LEVELS:=.early) $(LEVELS:=.signoff) \
-        ci-checks ci-place ci-equiv ci-floorplan
+        ci-checks ci-place ci-equiv ci-early ci-floorplan
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -89,7 +89,16 @@ CI_CHECKS    ?= lock,design,bench
 CI_PLACE     ?=
 CI_FLOORPLAN ?=
 
-ci: ci-checks ci-place ci-equiv early ci-floorplan
+ci: ci-checks ci-place ci-equiv ci-early ci-floorplan
+
+# CI places the main partition only; the other levels are held to their
+# constraints on their synthesized netlists
+ci-early: ci-place
+	signoff run signoff/$(MAIN_LEVEL).toml --early $(EARLY_INPUT_$(MAIN_LEVEL))
+	@for level in $(filter-out $(MAIN_LEVEL),$(LEVELS)); do \
+	   $(MAKE) --no-print-directory build/$$level/1_synth.v || exit 1; \
+	   signoff run signoff/$$level.toml --early build/$$level/1_synth.v || exit 1; \
+	 done
 
 ci-checks:
 	@for level in $(LEVELS); do \
@@ -121,12 +130,66 @@ endif
 signoff: $(LEVELS:=.signoff)
 	@for config in $(SIGNOFF_EXTRA); do signoff run $$config || exit 1; done
 	@for script in $(SIGNOFF_SCRIPTS); do $$script || exit 1; done
+	@$(MAKE) --no-print-directory checks
 
 nbms_top.signoff: nbms_slice.signoff nbms_xbar.signoff
 
 $(foreach level,$(LEVELS),$(eval $(level).signoff: $(SIGNOFF_INPUTS_$(level))))
 $(LEVELS:=.signoff):
 	signoff run signoff/$(basename $@).toml
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+
+# Targets of the specification that sign-off does not measure
+UTILIZATION_TARGET_nbms_slice := 54
+UTILIZATION_TARGET_nbms_xbar  := 52
+CHANNEL_LIMIT_UM              := 12
+SLVT_LIMIT_PCT                := 35
+SRAM_FLOOR_MW                 := 3.0
+
+# Sign-off's bar for the port registers of one level, 5% of the period or
+# 30 ps from the mean arrival, is held here across the hierarchy
+PORT_SKEW_PCT      := 5
+PORT_SKEW_FLOOR_PS := 30
+
+# The checks read the routed databases once every level has one, else the
+# placed ones; CHECK_STAGE=4_cts picks another stage
+stage_ready = $(if $(strip $(foreach level,$(LEVELS),$(if $(and $(wildcard build/$(level)/$(1).v),$(wildcard build/$(level)/$(1).def)),,$(level)))),,$(1))
+CHECK_STAGE      ?= $(firstword $(call stage_ready,6_final) 3_place)
+CHECK_BLOCK_LEFS ?= $(foreach block,$(HARDENED_$(TOP_LEVEL)),$(firstword \
+                      $(wildcard build/$(block)/$(block).$(CHECK_STAGE).lef $(VIEW_LEF_$(block))) build/$(block)/$(block).$(CHECK_STAGE).lef))
+SRAM_POWER_TABLE ?= build/signoff/$(MAIN_LEVEL)/power/instances.tsv
+
+include tools/checks.mk
+
+CHECKS      := scan-chains reset-states flat-timing port-clocks layout-targets sram-power
+CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
+               case.layout-tight case.sram-short
+
+.PHONY: checks check-cases $(CHECKS)
+
+checks:
+	@$(call run_each,$(CHECKS))
+
+scan-chains:
+	@$(call run_each,$(LEVELS:%=scan-chains.%))
+
+reset-states: reset-states.rtl
+
+flat-timing: flat-timing.verdict
+
+port-clocks: port-clocks.verdict
+
+layout-targets:
+	@$(call run_each,$(LEVELS:%=layout-targets.%))
+
+sram-power: sram-power.verdict
+
+# Each case is a bad input, and passes only when its check fails on it
+check-cases:
+	@$(call expect_failures,$(CHECK_CASES))
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the top
