@@ -77,7 +77,9 @@
   "model": "model/nbms_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "nbms_slice",
+    "nbms_xbar"
   ],
   "platform": "asap7",
   "flow": {
