@@ -56,6 +56,9 @@ module nbms_tb;
   localparam int DESIGN_LATENCY = 9;
   localparam int DESIGN_VISIBLE = 6;
 
+  // An idle cycle in a sweep costs its own cycle and at most two bank waits
+  localparam int IDLE_COST = 5;
+
   // Writes this close to a core reset may or may not have reached the SRAM
   localparam int RESET_WRITE_WINDOW  = 64;
   localparam int RESET_DETECT_WINDOW = 64;
@@ -259,6 +262,21 @@ module nbms_tb;
 
   int idle_permille = 0;
   int idle_cycles   = 0;
+
+  // Directed sequence, edges counted from its first handshake
+  typedef struct {
+    bit          write;
+    int          port;
+    int          addr;
+    int          at;
+    int          latency;
+    bit          ordered;
+    logic [4:0]  coef;
+    logic [31:0] vec;
+    int          tag;
+  } step_t;
+
+  step_t steps [$];
 
   // Source 0 holds, 1 streams, 2 streams with gaps; sink 0 stalls, 1 takes all, 2 random
   int det_source_mode = 0;
@@ -1333,6 +1351,150 @@ module nbms_tb;
     endtask
 
     // ==========================================================================
+    // Directed sequences
+    // ==========================================================================
+
+    static function automatic void step_write(input int port, input int addr, input int at, input bit ordered = 0);
+      step_t step;
+      step.write   = 1'b1;
+      step.port    = port;
+      step.addr    = addr;
+      step.at      = at;
+      step.latency = 0;
+      step.ordered = ordered;
+      step.coef    = 5'd0;
+      step.vec     = 32'd0;
+      step.tag     = 0;
+      steps.push_back(step);
+    endfunction
+
+    static function automatic void step_read(input int port, input int addr, input int at, input int latency);
+      step_t step;
+      step.write   = 1'b0;
+      step.port    = port;
+      step.addr    = addr;
+      step.at      = at;
+      step.latency = latency;
+      step.ordered = 1'b0;
+      step.coef    = 5'd0;
+      step.vec     = 32'd0;
+      step.tag     = 0;
+      steps.push_back(step);
+    endfunction
+
+    static function automatic bit well_formed(input logic [31:0] vec);
+      if (vec == 32'd0)
+        return 1'b0;
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++)
+          if (vec_index(vec, i) == vec_index(vec, j))
+            return 1'b0;
+      for (int entry = 1; entry < 3; entry++)
+        if (vec_magnitude(vec, entry) > vec_magnitude(vec, entry + 1))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Every write must change what a read of its symbol returns, or a read
+    // that missed it would still match. An ordered write must also change
+    // the result when it is merged ahead of the write before it.
+    static function automatic void choose_step_values(input string name);
+      logic [31:0] stored   [int];
+      logic [31:0] earlier  [int];
+      logic [31:0] incoming [int];
+      logic [31:0] vec;
+      logic [31:0] scaled;
+      logic [31:0] after;
+      logic [31:0] swapped;
+      logic [31:0] d;
+      logic [4:0]  coef;
+      int          symbol;
+      bit          found;
+
+      foreach (steps[i]) begin
+        symbol = steps[i].addr;
+        if (!stored.exists(symbol)) begin
+          if (d_count[symbol] != 1 || e_count[symbol] != 1)
+            fail($sformatf("%s: D or E of symbol %h not known to the model", name, 13'(symbol)));
+          stored[symbol] = e_cand[symbol][0];
+        end
+        if (!steps[i].write) begin
+          steps[i].coef = random_coef();
+          continue;
+        end
+
+        d     = d_cand[symbol][0];
+        found = 1'b0;
+        for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+          coef = random_coef();
+          vec  = random_vector();
+          if (!well_formed(vec))
+            continue;
+          scaled = vec_scale(vec, gf_inv(coef));
+          after  = merge(stored[symbol], scaled);
+          found  = (merge(d, after) !== merge(d, stored[symbol]));
+          if (found && steps[i].ordered) begin
+            if (!incoming.exists(symbol))
+              found = 1'b0;
+            else begin
+              swapped = merge(merge(earlier[symbol], scaled), incoming[symbol]);
+              found   = (merge(d, swapped) !== merge(d, after));
+            end
+          end
+        end
+        if (!found)
+          fail($sformatf("%s: no write vector for symbol %h changes the read%s", name, 13'(symbol),
+                         pick(steps[i].ordered, " in both merge orders", "")));
+        steps[i].coef    = coef;
+        steps[i].vec     = vec;
+        earlier[symbol]  = stored[symbol];
+        incoming[symbol] = scaled;
+        stored[symbol]   = after;
+      end
+    endfunction
+
+    // Steps at their planned edges, reads at their stated latencies
+    static task automatic run_steps(input string name);
+      longint start;
+      int     handshake;
+      int     latency;
+      string  line;
+
+      drain();
+      core_cycles(20);
+      @(negedge core_clk);
+      choose_step_values(name);
+      start = longint'(cycle) + 3;
+      foreach (steps[i]) begin
+        steps[i].tag = new_tag();
+        if (steps[i].write)
+          push_write(steps[i].port, steps[i].addr, steps[i].coef, steps[i].vec, start + steps[i].at, steps[i].tag);
+        else
+          push_read(steps[i].port, steps[i].addr, steps[i].coef, start + steps[i].at, steps[i].tag);
+      end
+      drain();
+
+      line = "";
+      foreach (steps[i]) begin
+        handshake = tag_edge.exists(steps[i].tag) ? int'(tag_edge[steps[i].tag] - start) : -1;
+        if (handshake != steps[i].at) begin
+          fail($sformatf("%s: %s of %h on port %0d handshook at edge %0d, planned %0d", name,
+                         pick(steps[i].write, "write", "read"), 13'(steps[i].addr), steps[i].port, handshake, steps[i].at));
+          continue;
+        end
+        if (steps[i].write)
+          continue;
+        latency = tag_latency.exists(steps[i].tag) ? tag_latency[steps[i].tag] : -1;
+        line = {line, $sformatf(" %0d", latency)};
+        if (latency != steps[i].latency)
+          fail($sformatf("%s: read of %h on port %0d, handshake at edge %0d: response at latency %0d, %0d specified",
+                         name, 13'(steps[i].addr), steps[i].port, steps[i].at, latency, steps[i].latency));
+      end
+      note($sformatf("%s: read latencies%s", name, line));
+      steps.delete();
+    endtask
+
+    // ==========================================================================
     // Start-up and resets
     // ==========================================================================
 
@@ -1416,12 +1578,14 @@ module nbms_tb;
       // The same sweeps with idle cycles
       sweep(1'b1, 8, span, idles);
       note($sformatf("write sweep with %0d idle cycles: %0d cycles", idles, span));
-      if (span > BOUND_EDGE + 4 * idles)
-        fail($sformatf("write sweep with %0d idle cycles took %0d cycles", idles, span));
+      if (span > BOUND_EDGE + IDLE_COST * idles)
+        fail($sformatf("write sweep with %0d idle cycles took %0d cycles, bound %0d", idles, span,
+                       BOUND_EDGE + IDLE_COST * idles));
       sweep(1'b0, 8, span, idles);
       note($sformatf("read sweep with %0d idle cycles: %0d cycles", idles, span));
-      if (span > BOUND_EDGE + 4 * idles)
-        fail($sformatf("read sweep with %0d idle cycles took %0d cycles", idles, span));
+      if (span > BOUND_EDGE + IDLE_COST * idles)
+        fail($sformatf("read sweep with %0d idle cycles took %0d cycles, bound %0d", idles, span,
+                       BOUND_EDGE + IDLE_COST * idles));
 
       // Merge visibility
       spacing_scan(2, 6, 8 * 300 + 3, 1'b0, merge_visible);
@@ -1577,6 +1741,76 @@ module nbms_tb;
       endcase
     endtask
 
+    // Traces of the request order protocol model. 0x0000 and 0x1000 share
+    // an E word of lane 0 in slice 0, 0x0010 shares their bank, 0x0008 is in
+    // the other bank, and 0x0001 is in lane 0 of slice 1.
+    static task automatic protocol_cases();
+      int spacing_latency [7] = '{16, 15, 14, 13, 12, 11, 9};
+
+      // L1, an idle cycle costs two bank waits
+      step_write(random_below(PORTS), 'h0000, 0);
+      step_read (random_below(PORTS), 'h0008, 1, 9);
+      step_write(random_below(PORTS), 'h0010, 2);
+      step_read (random_below(PORTS), 'h0008, 3, 9);
+      step_read (random_below(PORTS), 'h1000, 5, 13);
+      run_steps("case L1");
+
+      // L2, rules applied again after the bank wait
+      step_write(random_below(PORTS), 'h0000, 0);
+      step_write(random_below(PORTS), 'h0010, 2);
+      step_read (random_below(PORTS), 'h0000, 5, 13);
+      run_steps("case L2");
+
+      // L4, bank waits after one idle cycle
+      step_write(random_below(PORTS), 'h0000, 0);
+      step_read (random_below(PORTS), 'h0008, 2, 9);
+      step_write(random_below(PORTS), 'h0010, 3);
+      step_read (random_below(PORTS), 'h0008, 4, 9);
+      step_write(random_below(PORTS), 'h0000, 5);
+      step_read (random_below(PORTS), 'h0008, 6, 11);
+      step_read (random_below(PORTS), 'h1000, 7, 11);
+      step_read (random_below(PORTS), 'h0008, 8, 11);
+      step_read (random_below(PORTS), 'h0000, 9, 14);
+      run_steps("case L4");
+
+      // L3, banks alternating every edge meet no wait
+      step_write(random_below(PORTS), 'h0000, 0);
+      for (int i = 1; i <= 5; i++)
+        step_read(random_below(PORTS), (i % 2 == 1) ? 'h0008 : 'h1000, i, 9);
+      step_read(random_below(PORTS), 'h0000, 6, 9);
+      run_steps("case L3");
+
+      // Write then read of one symbol, each spacing in a lane of its own
+      for (int spacing = 0; spacing <= 6; spacing++) begin
+        step_write(random_below(PORTS), 'h0200 + spacing, 0);
+        step_read (random_below(PORTS), 'h0200 + spacing, spacing, spacing_latency[spacing]);
+        run_steps($sformatf("spacing %0d", spacing));
+      end
+
+      // P1, a batch issues its write before its read
+      step_write(0, 'h0000, 0);
+      step_read (0, 'h0000, 0, 16);
+      run_steps("case P1");
+
+      // P2, the next batch waits for the head batch in every lane
+      step_write(0, 'h0000, 0);
+      step_read (0, 'h0000, 0, 16);
+      step_read (0, 'h0001, 1, 16);
+      run_steps("case P2");
+
+      // P3, two writes of one symbol in one batch, port 0 first
+      step_write(0, 'h0000, 0);
+      step_write(1, 'h0000, 0, 1'b1);
+      step_read (0, 'h0000, 0, 23);
+      run_steps("case P3");
+
+      // P4, the longest wait of the batch queue
+      step_write(0, 'h0001, 0);
+      step_read (0, 'h1000, 0, 9);
+      step_read (1, 'h0001, 0, 16);
+      run_steps("case P4");
+    endtask
+
     static task automatic test_contention();
       int lane;
       int s0;
@@ -1588,6 +1822,7 @@ module nbms_tb;
       run_detect(1, 1);
       start_decode();
       wait_decoder_open();
+      protocol_cases();
 
       // Hot symbols of one lane: one E word, its bank neighbour, other words
       lane = random_below(8);

@@ -1,0 +1,84 @@
+..
+   ----------------------------------------------------------------------
+   verification.rst
+   Testbench, coverage, mutants and their known gaps
+   ----------------------------------------------------------------------
+
+=================================
+Sylph-NBMS verification summary
+=================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``nbms_tb`` (``tb/nbms_tb.sv``) drives every top port of
+``nbms_top`` and checks every decoder response, detector beat, register read and bus response
+against the reference model ``nbms_model_pkg`` (``model/nbms_model_pkg.sv``). The model applies
+each accepted batch in the order of the Sylph-NBMS interface specification, section 9, so the
+expected data does not depend on latency. The bench was written from the interface specification
+without reference to the RTL. It tests the partitions where they stand, and the configurations of
+``nbms_slice`` and ``nbms_xbar`` run the same bench with the partition named as its instance.
+
+The runs below are listed in ``designs/nbms_top.json``.
+
+================================  =====================================================================
+Run                               Purpose
+================================  =====================================================================
+``+test=workload``                CLEAR, two full detector passes, contention-free write and read sweeps
+                                  of 24,576 messages, the same sweeps with idle cycles, a spacing scan,
+                                  and a codeword of 6,002 symbols; prints the six figures
+``+test=visibility``              write then read of one symbol at spacings 1 to 12 (DR-7)
+``+test=contention +seed=N``      every port on one lane, same symbol and same E word 1 to 20 cycles
+                                  apart (DR-3), and the protocol model's cases
+``+test=random +seed=3``          mixed traffic with random valid patterns and interface errors
+``+test=core_reset``              core reset alone in mid-traffic, no handshake while the pin is low,
+                                  an access in the first cycle after release (DR-1)
+``+test=ahb_reset``               bus reset alone in mid-traffic, a write in the first cycle after it
+                                  (DR-2)
+``+test=command_reset``           core reset at several offsets inside a command handshake (DR-4)
+``+test=registers``               every register, reset values, ERROR responses and the interrupt
+``+test=errors``                  zero coefficient and address at or beyond N on writes and reads
+================================  =====================================================================
+
+2 Coverage and mutants
+======================
+
+Sign-off's coverage and mutant checks run the whole bench on the RTL. The figures below are from
+the run ``build/signoff`` made of the top configuration with ``--only mutants,coverage`` at the
+commit that added this document. Coverage passed its three items, with one ``else`` arm of the
+sequencer left unreached (the drain of a DECODE phase that is already idle). Mutants passed, with
+three survivors out of the 50 drawn.
+
+The three survivors were read against the RTL, and no test at the top's ports can tell them from
+the design, for the reasons below. They stay listed, and the draw is unchanged.
+
+===================================================  ==========================================================
+Survivor                                             Reason no top-level test reaches it
+===================================================  ==========================================================
+``nbms_conv_margin``: bit 0 of ``other[1]`` stuck    The compare differs only when entries 1 and 3 have the
+at 0 in ``other[1] < other[3]``                      same odd magnitude, and either entry then gives the same
+                                                     minimum, so the LLR is unchanged.
+``nbms_conv``: ``start`` stuck at 0 where it clears  ``start`` comes only in IDLE, when ``busy_q`` is already
+``done_q``                                           0, so ``done_q`` is 0 with or without the clear.
+``nbms_slice``: ``gather_hit[1]`` inverted where     The converter writes D in ascending address order, so the
+the D gather word address loads                      two memory groups of a slice always gather the same word
+                                                     at once. A slice-level bench that writes D out of order
+                                                     would reach it; none exists yet.
+===================================================  ==========================================================
+
+3 Protocol models
+=================
+
+The request path and the lane pipeline are model-checked as the Sylph-NBMS protocol model
+describes. Its counterexample traces are directed cases of the contention run.
+
+4 Known gaps
+============
+
+The following are not covered by the bench today.
+
+* No bench drives a partition's own ports, so slice behaviour that the converter's address order
+  never exercises (out-of-order D writes) is untested.
+* LANES = 1 is elaborated and synthesized only. Its behaviour was simulated in unit benches outside
+  the repository, not by this testbench.
+* Scan shift is checked by ``make scan-chains`` on netlists, not by the RTL bench.
