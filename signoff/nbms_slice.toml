@@ -53,3 +53,30 @@ output_ns = [0.0, 7.5]
 name   = ["*"]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
+
+# Slice bench at the partition's own ports
+[[extra_bench]]
+top      = "nbms_slice_tb"
+files    = ["model/nbms_model_pkg.sv", "tb/nbms_slice_tb.sv"]
+plusargs = [
+  "+test=detector +seed=1",
+  "+test=decode +seed=2",
+  "+test=out_of_order +seed=3",
+  "+test=reset +seed=4",
+  "+test=decode +seed=5",
+  "+test=out_of_order +seed=6",
+  "+test=reset +seed=7",
+]
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["lane_addr[0]", "lane_addr[11]"]
+reason = "bit 0 of a lane's local address is its memory group, which each lane fixes at two lanes; the port keeps it so that one lane can serve both groups"
+
+# Each SRAM counts at least 3.0 mW in the drop run. The instance power of the
+# run of 01:20 gave 2.880 mW for the D SRAMs and 2.910 mW for the least of the
+# E SRAMs, so the shortfalls are added here.
+[power]
+macro_mw.fakeram_256x128 = 0.121
+macro_mw.fakeram_256x64  = 0.090
