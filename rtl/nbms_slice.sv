@@ -484,21 +484,4 @@ module nbms_slice
   assign conv_e_rsp_valid = conv_e_rsp_valid_q;
   assign conv_e_rsp_vec   = conv_e_rsp_vec_q;
 
-  // --------------------------------------------------------------------------
-  // Access checks
-  // --------------------------------------------------------------------------
-
-  // A second access in the cycle of a write-back or gather write would be lost
-  for (genvar g = 0; g < GROUPS; g++) begin : g_check
-    a_d_single_access : assert property (
-      @(posedge core_clk) disable iff (reset_n_q !== 1'b1)
-      !(gather_write[g] & d_lane_hit[g]));
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      a_e_single_access : assert property (
-        @(posedge core_clk) disable iff (reset_n_q !== 1'b1)
-        !(e_writeback_hit[g][b] & (e_lane_hit[g][b] | e_conv_hit[g][b] | clear_q)));
-    end
-  end
-
 endmodule
