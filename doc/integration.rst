@@ -117,12 +117,24 @@ traffic comes only in DECODE, ``conv_`` traffic only in DETECT and clear writes 
 3.2 Timing
 ~~~~~~~~~~
 
-Each partition input is registered right behind its pin, and each output comes straight from a
-register, so each path between two partitions, or between a partition and the top logic, runs from a
-register to a register across the top. The top owns the wire and its repeaters in the spine. Each
-partition is constrained with 680 ps outside on every input and output at both revisions, and these
-budgets are frozen with the 1.02 GHz database. ``scan_in``, ``scan_out`` and ``scan_en`` feed the
-scan pins of the flops and are timed in shift mode.
+Each partition output comes straight from a register. Each input reaches its first register
+through at most a small choice (the slice's SRAM pin registers) or a check (the crossbar's address
+and coefficient checks and inverse table), so each path between two partitions, or between a
+partition and the top logic, runs from a register to a register across the top. The top owns the
+wire and its repeaters in the spine. The budgets below are fixed in ps and frozen with the 1.02 GHz
+database, so the ECO period leaves them as they are.
+
+=========================  ================  ================  ======================================
+Ports                      Input outside     Output outside    Reason
+=========================  ================  ================  ======================================
+partition ports            539.2 ps (55%)    735.3 ps (75%)    45% inside for inputs, 25% for outputs,
+                                                               30% for the top wire
+crossbar ``dec_`` ports    500 ps            500 ps            440 ps top budget and 60 ps for the
+                                                               west buffer strip
+=========================  ================  ================  ======================================
+
+``scan_in``, ``scan_out`` and ``scan_en`` feed the scan pins of the flops and are timed in shift
+mode.
 
 ------------------------
 4 Clocks and constraints

@@ -431,11 +431,13 @@ configuration then tightens the delays to its exact figures. The decoder's port 
 crossbar about 6 um behind the strip's buffers, and the detector's in the converter at the notch's
 inner corner, so each inside path is a buffer and a short wire.
 
-Partition ports are registered on both sides of the top wire. Each partition is constrained with
-680 ps outside on its inputs and outputs at both revisions. This leaves 270.39 ps inside at 1.02 GHz
-and 233.40 ps at 1.06 GHz, enough for a register and a buffer. The top's wire between two partition
-registers then has at least 980.39 - 30 - 2 x 270.39 = 409.6 ps at 1.02 GHz and 446.6 ps at
-1.06 GHz, for runs of up to about 250 um along the spine.
+Partition ports are registered on both sides of the top wire. A partition output keeps 25% of the
+1.02 GHz period inside (245.1 ps, for a register and a buffer), an input 45% (441.2 ps, for a small
+choice or check in front of its first register), and the top's wire between two partition registers
+30% (294.1 ps, less 30 ps of uncertainty), for runs of up to about 250 um along the spine. The
+budgets are written in ps and stay frozen for the 1.06 GHz revision, whose 37 ps come out of the
+top wire and the partitions' internal paths. The first synthesis showed the inputs' choice and
+check logic (R01), which set the 45% share.
 
 11.6 SRAM clock tap
 ~~~~~~~~~~~~~~~~~~~
