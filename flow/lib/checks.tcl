@@ -164,6 +164,18 @@ proc driven_by_black_boxes {endpoint} {
   return 1
 }
 
+# An input port that reaches nothing, such as an AHB-Lite control that the
+# register block ignores. The timer lists it among the unconstrained
+# endpoints once its delay names a reference pin.
+proc unused_input {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0}]
+}
+
 # Unconstrained endpoints, unclocked registers and loops, as check_setup
 # lists them. Endpoints that only another mode times, such as the scan
 # outputs under a functional false path, are named by pattern and pass.
@@ -186,6 +198,9 @@ proc check_constraints {report_file other_mode_endpoints} {
       continue
     }
     set item [string trim $line]
+    if {[regexp {unconstrained endpoints} $heading] && [unused_input $item]} {
+      continue
+    }
     if {[regexp {unconstrained endpoints} $heading]} {
       set covered 0
       foreach pattern $other_mode_endpoints {
@@ -219,4 +234,69 @@ proc check_constraints {report_file other_mode_endpoints} {
     puts "check: [llength $waiting] endpoints wait for the timing views of hardened blocks"
   }
   return $failures
+}
+
+# ==============================================================================
+# SRAM clock tap
+# ==============================================================================
+
+# The SRAM clock pins lead the registers' mean arrival by at least 55 ps at
+# the fast corner, which covers the SRAMs' hold with the uncertainty
+proc check_sram_clock_lead {stage {clock_name core_clk} {least_fast_lead 55.0}} {
+  set lead_slow [macro_clock_lead fakeram_* clk $clock_name slow]
+  if {$lead_slow eq ""} {
+    return {}
+  }
+  set lead_fast [macro_clock_lead fakeram_* clk $clock_name fast]
+  puts [format "%s: SRAM clock leads the registers by %.1f ps slow, %.1f ps fast" $stage $lead_slow $lead_fast]
+  if {$lead_fast < $least_fast_lead} {
+    return [list [format "SRAM clock leads by %.1f ps at the fast corner, under %.1f ps" $lead_fast $least_fast_lead]]
+  }
+  return {}
+}
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+
+# Every row is covered end to end by cells, taps and fillers, as the kit's
+# rule deck asks
+proc check_row_fill {} {
+  set block [ord::get_db_block]
+  array set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend spans([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+  set open_rows 0
+  set first {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set reach [$box xMin]
+    if {[info exists spans([$box yMin])]} {
+      foreach span [lsort -integer -index 0 $spans([$box yMin])] {
+        lassign $span x0 x1
+        if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} {
+          continue
+        }
+        if {$x0 > $reach} {
+          break
+        }
+        set reach [expr {max($reach, $x1)}]
+      }
+    }
+    if {$reach < [$box xMax]} {
+      incr open_rows
+      if {$first eq ""} {
+        set first [format "%s at x %.3f um" [$row getName] [microns $reach]]
+      }
+    }
+  }
+  if {$open_rows > 0} {
+    return [list "$open_rows rows have gaps, the first $first"]
+  }
+  return {}
 }

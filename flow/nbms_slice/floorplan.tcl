@@ -84,7 +84,7 @@ set e1_x [expr {$e0_x + $e_width}]
 place_macro -macro_name [$d_ram(0) getName] -location [list $core_x0 $sram_y] -orientation MY
 place_macro -macro_name [$d_ram(1) getName] -location [list [expr {$core_x1 - $d_width}] $sram_y] -orientation R0
 foreach bank {0 1} {
-  set bank_y [expr {$sram_y + $bank * $e_height}]
+  set bank_y [expr {$sram_y + $bank * ($e_height + $e_stack_gap)}]
   place_macro -macro_name [$e_ram(0,$bank) getName] -location [list $e0_x $bank_y] -orientation R0
   place_macro -macro_name [$e_ram(1,$bank) getName] -location [list $e1_x $bank_y] -orientation MY
 }
@@ -103,6 +103,17 @@ tapcell \
   -distance       $tap_distance \
   -halo_width_x   $sram_halo_x \
   -halo_width_y   $sram_halo_y
+
+# ==============================================================================
+# Port strip
+# ==============================================================================
+
+# A partial blockage keeps the placer from filling the strip, which every
+# wire between the lanes and the pins crosses. Kept off the E pairs alone,
+# the placer packed the strip's ends, and global routing overflowed there.
+set strip_y0 [expr {$sram_y + 2 * $e_height + $e_stack_gap + $sram_halo_y}]
+create_blockage -region [list $core_x0 $strip_y0 $core_x1 $core_y1] \
+  -max_density $strip_max_density
 
 # ==============================================================================
 # Pins

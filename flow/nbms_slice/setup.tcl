@@ -42,6 +42,12 @@ set e_ram_master       fakeram_256x64
 set sram_halo_x        1.08
 set sram_halo_y        0.54
 
+# The upper SRAM of an E pair stands two M4 pitches above the lower one.
+# Both are covered by wide M4 obstructions, which M4 keeps 0.072 um apart.
+# Abutted, the upper one's lowest pin lay 0.048 um from the lower one's
+# obstruction, and the router left a spacing fault there on both pairs.
+set e_stack_gap        0.096
+
 # ==============================================================================
 # Pins and layers
 # ==============================================================================
@@ -79,6 +85,9 @@ set scan_chain_plan    {core_clk {0 1 2 3}}
 set scan_port_edge     north
 set sync_first_stage   {*stage1_q*}
 
+# Ports that the flow times as in scan shift, by clock
+set scan_port_clocks   {core_clk {scan_en scan_in[*]}}
+
 # Endpoints that only the shift mode times: none, since the functional SDC
 # gives the scan outputs a budget too
 set other_mode_endpoints {}
@@ -88,3 +97,18 @@ set other_mode_endpoints {}
 # ==============================================================================
 
 set place_density      0.62
+
+# The port strip is the only way across the slice on M2 and M4, so the
+# placer fills it to a quarter at most and leaves the rest of M2 to the
+# wires
+set strip_max_density  25
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Share of each layer that global routing keeps back for the detailed
+# router. The SRAMs block M1 to M4, so the port strip carries every wire
+# across the slice, and a quarter kept back there overflowed. M4 has no cell
+# pins in the strip and keeps nothing back.
+set route_adjustments  {M2 0.10 M3 0.10 M4 0.00 M5 0.10}

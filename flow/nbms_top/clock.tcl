@@ -10,11 +10,32 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew    30
 
-# The partitions' clock pins are sinks of the core tree. Their own insertion
-# delay comes with their timing views, and until then the tree balances
-# their pins with the top's registers.
+# The partitions' clock pins are sinks of the core tree, and the tree
+# balances the registers inside them, by the insertion delay that their
+# timing views give, with the top's own registers.
 clock_tree_synthesis \
   -root_buf  $clock_root_buffer \
   -buf_list  $clock_buffers \
   -max_skew  $clock_max_skew \
   -apply_ndr half
+
+# ==============================================================================
+# Reset synchronizer
+# ==============================================================================
+
+# The functional constraints take the reset pin's hold off, so repair never
+# sees the removal check that the shift mode makes at the synchronizer, with
+# the tester's reset edge at the registers' mean clock arrival. It missed by
+# 46 ps at the slow corner and 22 ps at the fast one. Three buffers ahead of
+# the synchronizer add about 80 ps and 30 ps, and the pin's one-period bound
+# leaves room for them.
+set reset_delay_cell  BUFx2_ASAP7_75t_R
+set reset_delay_count 3
+set reset_pins [get_pins {u_core_rst_sync.stage*_q*/RESETN}]
+if {[llength $reset_pins] != 2} {
+  error "clock: found [llength $reset_pins] reset pins of the synchronizer, not 2"
+}
+for {set count 0} {$count < $reset_delay_count} {incr count} {
+  set_dont_touch [insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_pins \
+    -buffer_name reset_delay -net_name reset_delay_net]
+}

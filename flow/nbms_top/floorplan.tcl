@@ -55,8 +55,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 set notch [list $notch_x $notch_y $die_width $die_height]
 create_blockage -region $notch
+
+# The routing obstruction stands a little inside the notch. The detector
+# pins end on its edges, and an obstruction from the edge itself shorted
+# every one of them.
+set notch_keepout [list [expr {$notch_x + $notch_obstruction_gap}] [expr {$notch_y + $notch_obstruction_gap}] \
+                        $die_width $die_height]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  create_obstruction -region $notch -layer $layer
+  create_obstruction -region $notch_keepout -layer $layer
 }
 
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f)" \
@@ -183,12 +189,32 @@ add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9}
 
 # Via stacks from the mesh onto each partition's supply straps
-define_pdn_grid -name slices -macro -cells $slice_master
+define_pdn_grid -name slices -macro -cells $slice_master -halo $block_grid_halo
 add_pdn_connect -grid slices -layers {M5 M8}
-define_pdn_grid -name crossbar -macro -cells $xbar_master
+define_pdn_grid -name crossbar -macro -cells $xbar_master -halo $block_grid_halo
 add_pdn_connect -grid crossbar -layers {M6 M9}
 add_pdn_connect -grid crossbar -layers {M8 M9}
 
+# The pins are placed first, so the grid is kept off the M5 ones by
+# obstructions that only last while it is built
+set pin_keepouts {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      lappend pin_keepouts [create_obstruction -layer M5 -region [list \
+        [expr {[microns [$box xMin]] - $pin_grid_keepout}] [expr {[microns [$box yMin]] - $pin_grid_keepout}] \
+        [expr {[microns [$box xMax]] + $pin_grid_keepout}] [expr {[microns [$box yMax]] + $pin_grid_keepout}]]]
+    }
+  }
+}
+
 pdngen
+
+foreach keepout $pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer

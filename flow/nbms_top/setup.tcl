@@ -63,6 +63,10 @@ set notch_pin_offset   1.0
 set notch_pin_tracks   4
 set notch_pin_length   0.2
 
+# Gap between the notch's edges and its routing obstruction, which keeps the
+# obstruction clear of the pins' ends by the M4 and M5 end-of-line spacing
+set notch_obstruction_gap 0.1
+
 # ==============================================================================
 # Power
 # ==============================================================================
@@ -74,11 +78,23 @@ set supply_nets        {VDD VSS}
 set strap_width        0.12
 set strap_spacing      0.072
 set strap_pitch        5.4
-set mesh_width         1.6
-set mesh_spacing       0.4
-set mesh_pitch         21.6
 set tap_distance       25
 set tap_limit          30
+
+# M8 and M9 keep 1.0 um between wires of 1.0 um or more that run side by
+# side, so the mesh pairs stand that far apart
+set mesh_width         1.6
+set mesh_spacing       1.0
+set mesh_pitch         21.6
+
+# The M5 straps stand this far from the M5 pins on the south edge, three of
+# which they overlapped
+set pin_grid_keepout   0.1
+
+# The top's own straps stay this far from the partitions. Where an M5 strap
+# reached down to a mesh strap beside a slice's pin edge, its via stack left
+# M6 end-of-line faults at the pins beneath it.
+set block_grid_halo    0.4
 
 # ==============================================================================
 # Scan
@@ -91,6 +107,14 @@ set scan_chain_plan    {core_clk {20 21 22} fabric_clk {23}}
 set scan_port_edge     south
 set sync_first_stage   {*stage1_q*}
 
+# Ports that the flow times as in scan shift, by clock. Chains 0 to 19
+# pass through to the partitions, which are clocked by core_clk.
+set core_scan_inputs {}
+for {set chain 0} {$chain <= 22} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set scan_port_clocks [list core_clk [concat scan_en $core_scan_inputs] fabric_clk {scan_en scan_in[23]}]
+
 # Every endpoint is constrained in the functional SDC
 set other_mode_endpoints {}
 
@@ -99,3 +123,14 @@ set other_mode_endpoints {}
 # ==============================================================================
 
 set place_density      0.60
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Share of each layer that global routing keeps back for the detailed
+# router. The lane buses fill the spine, where a fifth kept back overflowed,
+# and a tenth still did at the slices' pin edges. The top's rows are about
+# an eighth full, so M2 keeps nothing back either, and neither do M4, M6
+# and M7, which carry no cell pins.
+set route_adjustments  {M2 0.00 M3 0.05 M4 0.00 M5 0.05 M6 0.00 M7 0.00}

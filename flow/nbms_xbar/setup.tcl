@@ -70,6 +70,9 @@ set scan_chain_plan    {core_clk {0 1 2 3}}
 set scan_port_edge     north
 set sync_first_stage   {*stage1_q*}
 
+# Ports that the flow times as in scan shift, by clock
+set scan_port_clocks   {core_clk {scan_en scan_in[*]}}
+
 # Endpoints that only the shift mode times: none, since the functional SDC
 # gives the scan outputs a budget too
 set other_mode_endpoints {}
@@ -79,3 +82,10 @@ set other_mode_endpoints {}
 # ==============================================================================
 
 set place_density      0.60
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Share of each layer that global routing keeps back for the detailed router
+set route_adjustments  {M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.20}

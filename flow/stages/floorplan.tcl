@@ -14,7 +14,7 @@ source $flow_dir/$::env(FLOW_LEVEL)/setup.tcl
 # ==============================================================================
 
 read_physical_libraries $block_lefs
-read_timing_libraries slow $block_libs
+read_timing_libraries slow $block_views
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
 

@@ -53,6 +53,14 @@ improve_placement
 detailed_placement
 global_connect
 
+# Partial blockages steer global placement only. The legality check reads
+# one as a hard blockage, so they go once the cells stand.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # ==============================================================================
 # Checks
 # ==============================================================================

@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# cts.tcl
+# Clock tree, timing repair at both corners, legal placement
+# ------------------------------------------------------------------------------
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/flow.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/$::env(FLOW_LEVEL)/setup.tcl
+
+# Setup is repaired at the slow corner and hold at the fast one, so both
+# are loaded
+foreach miss [open_stage $results_dir/3_place.odb {slow fast}] {
+  stage_fail "constraint matches nothing: $miss"
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+source $flow_dir/$::env(FLOW_LEVEL)/clock.tcl
+
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find only once the tree stands
+set ::clock_tree_built 1
+foreach miss [read_constraints $sdc_file] {
+  stage_fail "constraint matches nothing: $miss"
+}
+set_propagated_clock [all_clocks]
+free_scan_ports $scan_port_clocks
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+estimate_parasitics -placement
+report_stage_timing 4_cts.tree
+
+# Setup keeps 40 ps in hand for the 1.06 GHz revision, as at placement.
+# Hold keeps 6 ps, since a block's hold reads 4 to 6 ps worse in the top's
+# flat timing than alone. Each ps of hold margin on a port path costs about
+# three at the slow corner.
+set setup_margin 40
+set hold_margin  6
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Hold buffers on port paths cost about three times their fast-corner delay
+# at the slow corner. Hold repair keeps the setup margin too, and setup is
+# repaired again behind it.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+detailed_placement
+global_connect
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+if {[catch {check_placement -verbose -report_file_name $results_dir/4_cts.legality} message]} {
+  stage_fail "placement: $message"
+}
+foreach failure [check_macros] {
+  stage_fail $failure
+}
+foreach failure [check_supplies $supply_nets] {
+  stage_fail $failure
+}
+foreach failure [check_tap_distance $tap_limit] {
+  stage_fail $failure
+}
+foreach failure [check_constraints $results_dir/4_cts.setup $other_mode_endpoints] {
+  stage_fail $failure
+}
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_stage_timing 4_cts
+foreach failure [check_sram_clock_lead cts] {
+  stage_fail $failure
+}
+report_cell_mix cts
+report_utilization cts
+
+save_stage 4_cts
+stage_verdict 4_cts
