@@ -173,3 +173,15 @@ case.layout-tight: FORCE
 # SRAMs at 2.71 and 2.82 mW, with too little power.macro_mw
 case.sram-short: FORCE
 	@$(call sram_power,$(CASE_DIR)/sram_power/instances.tsv,$(CASE_DIR)/sram_power/nbms_slice.toml)
+
+# ----------------------------------------------------------------------------
+# ECO headroom at freeze
+# ----------------------------------------------------------------------------
+
+ECO_MARGIN_PS  ?= 36.99
+ECO_BUDGET_PCT ?= 3
+
+eco-headroom: FORCE
+	$(call timing_sessions,scripts/eco_headroom.tcl,func_slow,$(CHECK_DIR)/eco,CHECK_MARGIN_PS=$(ECO_MARGIN_PS) CHECK_BUDGET_PCT=$(ECO_BUDGET_PCT))
+	@grep -h '^eco headroom:' $(CHECK_DIR)/eco/func_slow/session.log || { echo "FAIL eco headroom: no result"; exit 1; }
+	@test -s $(CHECK_DIR)/eco/func_slow/result.txt && ! grep -q FAIL $(CHECK_DIR)/eco/func_slow/result.txt

@@ -13,6 +13,7 @@
 
 LAYOUT         ?= laypnr
 PICTURE        ?= openroad
+STREAM         ?= klayout
 LAYOUT_THREADS ?= 4
 
 layout_threads := $(shell t=$(LAYOUT_THREADS); [ $$t -gt 8 ] && t=8; echo $$t)
@@ -30,17 +31,28 @@ $(foreach level,$(LEVELS),$(eval LAYOUT_SDC_$(level) ?= constraints/$(level).fun
 # Files that an SDC sources count among its inputs
 sdc_sources = $(shell sed -n 's/^ *source \([^ ]*\).*/\1/p' $(1) 2>/dev/null)
 
-# The top reads its partitions as abstracts written from their placed
-# databases. Their timing views come with the routed partitions.
+# The top reads its partitions by the views of their routed databases: the
+# abstract and one timing view a corner, named by a stem to which the
+# corner is added
+VIEW_CORNERS := slow typical fast
 LAYOUT_BLOCKS_nbms_slice :=
 LAYOUT_BLOCKS_nbms_xbar  :=
 LAYOUT_BLOCKS_nbms_top   := nbms_slice nbms_xbar
 $(foreach level,$(LEVELS),$(eval LAYOUT_BLOCK_LEFS_$(level) ?= \
-  $(foreach block,$(LAYOUT_BLOCKS_$(level)),build/$(block)/$(block).3_place.lef)))
+  $(foreach block,$(LAYOUT_BLOCKS_$(level)),build/$(block)/views/$(block).lef)))
+$(foreach level,$(LEVELS),$(eval LAYOUT_BLOCK_VIEWS_$(level) ?= \
+  $(foreach block,$(LAYOUT_BLOCKS_$(level)),build/$(block)/views/$(block))))
+$(foreach level,$(LEVELS),$(eval LAYOUT_BLOCK_INPUTS_$(level) ?= $(LAYOUT_BLOCK_LEFS_$(level)) \
+  $(foreach stem,$(LAYOUT_BLOCK_VIEWS_$(level)),$(foreach corner,$(VIEW_CORNERS),$(stem)_$(corner).lib))))
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) \
              FLOW_NETLIST=$(LAYOUT_NETLIST_$(1)) FLOW_SDC=$(LAYOUT_SDC_$(1)) \
-             FLOW_THREADS=$(layout_threads) FLOW_BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))"
+             FLOW_THREADS=$(layout_threads) FLOW_BLOCK_LEFS="$(LAYOUT_BLOCK_LEFS_$(1))" \
+             FLOW_BLOCK_VIEWS="$(LAYOUT_BLOCK_VIEWS_$(1))"
+
+# Inputs that every stage of a level shares
+layout_inputs = flow/$(1)/setup.tcl $(LAYOUT_SDC_$(1)) $(call sdc_sources,$(LAYOUT_SDC_$(1))) \
+                $(LAYOUT_BLOCK_INPUTS_$(1))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -62,7 +74,7 @@ build/$(1)/$(2)_$(3).odb: build/$(1)/$(2)_$(3).stamp
 	    > build/$(1)/$(2)_$(3).log 2>&1 \
 	  || { tail -n 30 build/$(1)/$(2)_$(3).log; \
 	       if [ -f $$@ ]; then mv -f $$@ build/$(1)/$(2)_$(3).failed.odb; fi; exit 1; }
-	@grep -E '^(FAIL|floorplan:|scan:|place:|check:)' build/$(1)/$(2)_$(3).log || true
+	@grep -E '^(FAIL|floorplan:|scan:|place:|check:|clock:|cts:|grt:|route:|final:|[0-9_]+[a-z_]+: setup)' build/$(1)/$(2)_$(3).log || true
 
 build/$(1)/$(2)_$(3).def build/$(1)/$(2)_$(3).v: build/$(1)/$(2)_$(3).odb
 	@test -f $$@
@@ -77,9 +89,90 @@ build/$(1)/$(2)_$(3).png: build/$(1)/$(2)_$(3).def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),2,floorplan,\
-  flow/$(level)/setup.tcl flow/$(level)/floorplan.tcl $(LAYOUT_NETLIST_$(level)) $(LAYOUT_SDC_$(level)) $(call sdc_sources,$(LAYOUT_SDC_$(level))) $(LAYOUT_BLOCK_LEFS_$(level)))))
+  flow/$(level)/floorplan.tcl $(LAYOUT_NETLIST_$(level)) $(call layout_inputs,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),3,place,\
-  flow/$(level)/setup.tcl build/$(level)/2_floorplan.odb $(LAYOUT_SDC_$(level)) $(call sdc_sources,$(LAYOUT_SDC_$(level))) $(LAYOUT_BLOCK_LEFS_$(level)))))
+  build/$(level)/2_floorplan.odb $(call layout_inputs,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),4,cts,\
+  flow/$(level)/clock.tcl build/$(level)/3_place.odb $(call layout_inputs,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),5_1,grt,\
+  build/$(level)/4_cts.odb $(call layout_inputs,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),5_2,route,\
+  build/$(level)/5_1_grt.odb build/$(level)/5_1_grt.guide $(call layout_inputs,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),5_3,fill,\
+  build/$(level)/5_2_route.odb $(call layout_inputs,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),6,final,\
+  build/$(level)/5_3_fill.odb $(call layout_inputs,$(level)))))
+
+# Files that a stage leaves beside its database
+$(foreach level,$(LEVELS),$(eval build/$(level)/5_1_grt.guide: build/$(level)/5_1_grt.odb ; @test -f $$@))
+$(foreach level,$(LEVELS),$(eval build/$(level)/6_final.spef: build/$(level)/6_final.odb ; @test -f $$@))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The routed DEF with the kit's cell layouts and the partitions' own GDS,
+# through the platform's layer map, with every cell kept as an instance.
+# The SRAMs have no layout in the kit and stay black boxes.
+STREAM_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_CELLS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STREAM_BLACK_BOXES := fakeram_.*
+
+define layout_gds
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/stages/gds.py $(LAYOUT_BLOCK_LEFS_$(1)) \
+                        $(foreach block,$(LAYOUT_BLOCKS_$(1)),build/$(block)/6_final.gds)
+	@echo "gds: $(1)"
+	@$(STREAM) -zz -r flow/stages/gds.py \
+	    -rd def_file=$$(abspath build/$(1)/6_final.def) -rd gds_file=$$(abspath build/$(1)/6_final.new.gds) -rd top=$(1) \
+	    -rd tech_file=$(STREAM_TECH) -rd lef_files="$(STREAM_LEFS) $$(abspath $(LAYOUT_BLOCK_LEFS_$(1)))" \
+	    -rd cell_gds="$(STREAM_CELLS)" \
+	    -rd block_gds="$$(abspath $(foreach block,$(LAYOUT_BLOCKS_$(1)),build/$(block)/6_final.gds))" \
+	    -rd black_boxes="$(STREAM_BLACK_BOXES)" > build/$(1)/6_final.gds.log 2>&1 \
+	  || { tail -n 20 build/$(1)/6_final.gds.log; rm -f build/$(1)/6_final.new.gds; exit 1; }
+	@mv -f build/$(1)/6_final.new.gds $$@
+	@grep -E '^gds:' build/$(1)/6_final.gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_gds,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# The abstract and each corner's timing view come from the routed database,
+# each in a session of its own. The timing views read the functional
+# constraints without the driving cell, which write_timing_model would
+# count into every arc, and without the scan case analysis, so that the
+# scan arcs stay in the view for the top's shift mode.
+define layout_views
+build/$(1)/views/$(1).sdc: $(LAYOUT_SDC_$(1))
+	@mkdir -p $$(@D)
+	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis/d' $$< > $$@
+
+build/$(1)/views/views.stamp: FORCE build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/views/$(1).sdc
+	$$(call content_stamp,$$@,flow/stages/views.tcl $(LAYOUT_LIB) flow/$(1)/setup.tcl build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/views/$(1).sdc $(call sdc_sources,$(LAYOUT_SDC_$(1))),$(1) $$(LAYOUT_VERSION))
+
+build/$(1)/views/$(1).lef: build/$(1)/views/views.stamp
+	@echo "views: $(1) abstract"
+	@$$(call layout_env,$(1)) FLOW_VIEW=lef $(LAYOUT) -threads $(layout_threads) -no_splash \
+	    -exit flow/stages/views.tcl > build/$(1)/views/$(1).lef.log 2>&1 \
+	  || { tail -n 20 build/$(1)/views/$(1).lef.log; exit 1; }
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_view_corner,$(1),$(corner))))
+endef
+
+define layout_view_corner
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/views.stamp
+	@echo "views: $(1) $(2)"
+	@$$(call layout_env,$(1)) FLOW_VIEW=$(2) FLOW_VIEW_SDC=build/$(1)/views/$(1).sdc \
+	    $(LAYOUT) -threads $(layout_threads) -no_splash \
+	    -exit flow/stages/views.tcl > build/$(1)/views/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 build/$(1)/views/$(1)_$(2).log; exit 1; }
+	@grep -E '^views:' build/$(1)/views/$(1)_$(2).log
+endef
+$(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(call layout_views,$(block))))
 
 # ----------------------------------------------------------------------------
 # Abstracts of the partitions
@@ -101,14 +194,24 @@ $(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(call layout_abstract,$(block)
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place pictures targets $(LEVELS:=.floorplan) $(LEVELS:=.place) $(LEVELS:=.pictures) $(LEVELS:=.targets)
+.PHONY: floorplan place cts route final pictures targets \
+        $(LEVELS:=.floorplan) $(LEVELS:=.place) $(LEVELS:=.cts) $(LEVELS:=.route) $(LEVELS:=.final) \
+        $(LEVELS:=.pictures) $(LEVELS:=.targets) $(LAYOUT_BLOCKS_nbms_top:=.views)
 
 $(LEVELS:=.floorplan): %.floorplan: build/%/2_floorplan.odb
 $(LEVELS:=.place): %.place: build/%/3_place.odb
+$(LEVELS:=.cts): %.cts: build/%/4_cts.odb
+$(LEVELS:=.route): %.route: build/%/5_2_route.odb
+$(LEVELS:=.final): %.final: build/%/6_final.odb build/%/6_final.gds build/%/6_final.png
 $(LEVELS:=.pictures): %.pictures: build/%/2_floorplan.png build/%/3_place.png
+$(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(block).views: build/$(block)/views/$(block).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/$(block)/views/$(block)_$(corner).lib)))
 
 floorplan: $(LEVELS:=.floorplan)
 place: $(LEVELS:=.place)
+cts: $(LEVELS:=.cts)
+route: $(LEVELS:=.route)
+final: $(LEVELS:=.final)
 pictures: $(LEVELS:=.pictures)
 targets: $(LEVELS:=.targets)
 
