@@ -60,7 +60,3 @@ name    = ["*"]
 driver  = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
 
-# Register matching against the RTL
-[[retimed]]
-registers = ["u_queue.*", "g_lane*"]
-reason    = "the RTL reader merges the queue's inverse-coefficient and head-stage registers that synthesis keeps, so these registers cannot be paired by name; the final netlist is proved equal to the RTL with registers free (make nbms_xbar.equiv on 6_final.v)"
