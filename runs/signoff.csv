@@ -17,3 +17,21 @@ nbms_slice,setup_slack_ns,0.070801
 nbms_slice,synth_cells,7033
 nbms_slice,timed_endpoints,11283
 nbms_slice,wire_length_um,81140.8
+nbms_xbar,bench_detector_in_cycles,4096
+nbms_xbar,bench_detector_out_cycles,4096
+nbms_xbar,bench_edge_read_cycles,3072
+nbms_xbar,bench_edge_write_cycles,3072
+nbms_xbar,bench_merge_visible_cycles,6
+nbms_xbar,bench_read_latency_cycles,9
+nbms_xbar,cell_area_um2,3378.08
+nbms_xbar,core_area_um2,6370.18
+nbms_xbar,die_area_um2,6544.9
+nbms_xbar,excepted_endpoints,0
+nbms_xbar,exceptions,2
+nbms_xbar,hold_slack_ns,0.006107
+nbms_xbar,period_ns,0.98039
+nbms_xbar,power_mw,6.14282
+nbms_xbar,setup_slack_ns,0.066991
+nbms_xbar,synth_cells,16063
+nbms_xbar,timed_endpoints,22487
+nbms_xbar,wire_length_um,129506
