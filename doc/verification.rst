@@ -90,7 +90,11 @@ describes. Its counterexample traces are directed cases of the contention run.
 The following are not covered by the bench today.
 
 * The crossbar has no bench of its own, so crossbar behaviour that the top's ports cannot reach is
-  untested.
+  untested. The crossbar's own mutant draw (R04) left two survivors without a test: bit 11 of the
+  lane's address-tree select inverted (``nbms_xbar_lane``, line 99), and the lane valid register's
+  reset lost (line 174), which shows only when a core reset falls while a lane issues.
+* The slice's own draw (R03) left one survivor: ``clear_q`` inverted where the E write data
+  loads (``nbms_slice``, line 393). No legal input found so far exposes it.
 * LANES = 1 is elaborated and synthesized only. Its behaviour was simulated in unit benches outside
   the repository, not by this testbench.
 * Scan shift is checked by ``make scan-chains`` on netlists, not by the RTL bench.

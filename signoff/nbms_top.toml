@@ -34,6 +34,18 @@ modes      = ["func"]
 input_ns   = [0.0, 0.440]
 output_ns  = [0.0, 0.440]
 
+# Scan outputs in the functional mode, from the last register of a chain;
+# chain 23 is the fabric chain
+[[timing.port]]
+name      = ["scan_out[23]"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.4902]
+
 # Hardened partitions
 [[macro]]
 name = "nbms_slice"
@@ -87,3 +99,49 @@ name      = ["scan_*", "core_rst_n"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = [
+  "ahb_hrdata[15]", "ahb_hrdata[16]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]",
+  "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]",
+  "det_out_llr[0]", "det_out_llr[6]", "det_out_llr[12]", "det_out_llr[18]", "det_out_llr[24]",
+  "det_out_llr[30]", "det_out_llr[36]", "det_out_llr[42]", "det_out_llr[48]",
+  "det_out_llr[54]"
+]
+reason = "read data bits that no register can return as 1 are tied low, and a marginalised LLR is always even, so bit 0 of each detector output LLR is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]",
+  "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+  "ahb_hwdata[31]"
+]
+reason = "HBURST and HPROT are ignored and HTRANS[0] only tells SEQ from NONSEQ, which are served alike; no register has a field above bit 13 of HWDATA"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_q", "u_regs.cmd_code_q", "u_regs.cmd_length_q", "u_seq.ack_q", "u_seq.phase_q",
+          "u_seq.err_coef_q", "u_seq.err_addr_q", "u_seq.err_cmd_q", "u_seq.cmd_dropped_q",
+          "u_core_rst_sync.stage2_q", "core_rst_n"]
+to     = ["u_seq.u_cmd_sync.stage1_q", "u_regs.u_status_sync.stage1_q"]
+reason = "commands cross by a four-phase handshake whose code and length are held while the request is high; phase, error bits, acknowledge and the core-in-reset bit are held levels; every bit has its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.stage1_q", "u_core_rst_sync.stage2_q"]
+reason = "the pin clears both stages of the core reset synchroniser asynchronously, and the release passes through them"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n"]
+reason = "the pin's assertion reaches the synchronous resets of the core registers and of the partitions through the synchroniser's asynchronous clear; the pin is held low for at least 8 core cycles, so each register takes the reset at an edge after it has settled, and the release is synchronised"
