@@ -100,13 +100,13 @@ ci-early: ci-place
 	   signoff run signoff/$$level.toml --early build/$$level/1_synth.v || exit 1; \
 	 done
 
-# Mutants are drawn over every module at the top; the partitions' own
-# draws run in their full sign-off
+# Mutants and coverage (from RTL freeze on) are judged over every module
+# at the top; the partitions' own draws run in their full sign-off
 ci-checks:
 	@for level in $(filter-out $(TOP_LEVEL),$(LEVELS)); do \
 	   signoff run signoff/$$level.toml --only $(CI_CHECKS) || exit 1; \
 	 done
-	signoff run signoff/$(TOP_LEVEL).toml --only $(CI_CHECKS),mutants
+	signoff run signoff/$(TOP_LEVEL).toml --only $(CI_CHECKS),mutants,coverage
 
 ifeq ($(CI_PLACE),)
 ci-place:

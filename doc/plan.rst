@@ -478,3 +478,22 @@ the SLVT share does.
 -------------------
 
 Measured figures are in the run records under ``runs/``.
+
+12.1 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 80d9ee5, after the first routed databases and sign-off runs of every
+level (R03 to R05). The outlines at freeze are listed below, as laid out in those runs.
+
+==========  ===================  ===============  ===============  =====================
+Level       Die (um)             Die area (um2)   Core area (um2)  Endpoints under 37 ps
+==========  ===================  ===============  ===============  =====================
+nbms_slice  92.448 x 90.720            8,386.9          8,190.2    0 (budget 265)
+nbms_xbar   72.144 x 90.720            6,544.9          6,370.2    0 (budget 683)
+nbms_top    300.672 x 196.200         TOP_DIE          TOP_CORE    0 (budget 334)
+==========  ===================  ===============  ===============  =====================
+
+The last column counts routed endpoints with less than 36.99 ps of setup slack at the slow
+corner, in flat timing with extracted parasitics, against 3% of each level's instances (R06).
+The top's die is the bounding rectangle of the L, with the notch of 100.224 x 78.480 um blocked
+on every layer.
