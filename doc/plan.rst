@@ -488,9 +488,9 @@ level (R03 to R05). The outlines at freeze are listed below, as laid out in thos
 ==========  ===================  ===============  ===============  =====================
 Level       Die (um)             Die area (um2)   Core area (um2)  Endpoints under 37 ps
 ==========  ===================  ===============  ===============  =====================
-nbms_slice  92.448 x 90.720            8,386.9          8,190.2    0 (budget 265)
-nbms_xbar   72.144 x 90.720            6,544.9          6,370.2    0 (budget 683)
-nbms_top    300.672 x 196.200         TOP_DIE          TOP_CORE    0 (budget 334)
+nbms_slice  92.448 x 90.720      8,386.9          8,190.2          0 (budget 265)
+nbms_xbar   72.144 x 90.720      6,544.9          6,370.2          0 (budget 683)
+nbms_top    300.672 x 196.200    58,992.0         58,938.0         0 (budget 334)
 ==========  ===================  ===============  ===============  =====================
 
 The last column counts routed endpoints with less than 36.99 ps of setup slack at the slow

@@ -21,13 +21,13 @@ boxes at the top.
 The first synthesis of each level gave the figures below, from ``build/flow_synth/summary.txt``.
 Slack is the open timer's, with ideal clocks.
 
-==========  =======  =========  ===========  ============  =========  ========
-Level       Cells    Registers  Cells (um2)  SRAMs (um2)   Slack (ps) Planned
-==========  =======  =========  ===========  ============  =========  ========
-nbms_slice   7,039      1,970       1,050.0       5,503.8      +42.7    20,000
-nbms_xbar   16,292      4,157       2,513.1             0      +56.7    20,000
-nbms_top     3,786      1,276         605.1             0      +43.1    12,000
-==========  =======  =========  ===========  ============  =========  ========
+==========  =======  =========  ===========  ============  ==========  ========
+Level       Cells    Registers  Cells (um2)  SRAMs (um2)   Slack (ps)  Planned
+==========  =======  =========  ===========  ============  ==========  ========
+nbms_slice  7,039    1,970      1,050.0      5,503.8       +42.7       20,000
+nbms_xbar   16,292   4,157      2,513.1      0             +56.7       20,000
+nbms_top    3,786    1,276      605.1        0             +43.1       12,000
+==========  =======  =========  ===========  ============  ==========  ========
 
 With four slices the design has 48,234 synthesized cells against a plan of about 112,000 as
 placed. The slices come to a third of the plan's estimate because the merge was built as a rank

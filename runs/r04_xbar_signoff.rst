@@ -4,9 +4,9 @@
    Permutation crossbar routed and signed off at 1.02 GHz
    ----------------------------------------------------------------------
 
-==============================================
+===============================================
 R04 Permutation crossbar, routed and signed off
-==============================================
+===============================================
 
 1 Run
 =====

@@ -17,6 +17,25 @@ nbms_slice,setup_slack_ns,0.070801
 nbms_slice,synth_cells,7033
 nbms_slice,timed_endpoints,11283
 nbms_slice,wire_length_um,81140.8
+nbms_top,bench_detector_in_cycles,4096
+nbms_top,bench_detector_out_cycles,4096
+nbms_top,bench_edge_read_cycles,3072
+nbms_top,bench_edge_write_cycles,3072
+nbms_top,bench_merge_visible_cycles,6
+nbms_top,bench_read_latency_cycles,9
+nbms_top,cell_area_um2,1353.1
+nbms_top,core_area_um2,58937.7
+nbms_top,die_area_um2,58991.8
+nbms_top,excepted_endpoints,3070
+nbms_top,exceptions,14
+nbms_top,hold_slack_ns,0.002347
+nbms_top,max_delays_ns,10.9804
+nbms_top,period_ns,0.98039
+nbms_top,power_mw,9.27259
+nbms_top,setup_slack_ns,0.083086
+nbms_top,synth_cells,3781
+nbms_top,timed_endpoints,10134
+nbms_top,wire_length_um,151605
 nbms_xbar,bench_detector_in_cycles,4096
 nbms_xbar,bench_detector_out_cycles,4096
 nbms_xbar,bench_edge_read_cycles,3072

@@ -1,0 +1,36 @@
+..
+   ----------------------------------------------------------------------
+   README.rst
+   Table of the layout and sign-off runs
+   ----------------------------------------------------------------------
+
+==============
+Run table
+==============
+
+Each row is a run that decided something. Setup WNS is at the slow corner and hold WNS at the
+fast one; overflow is global routing's; DRC counts the router's markers and, for sign-off rows,
+the KLayout deck's judged markers. Area is standard-cell area. The record of each run gives its
+commit, its report lines and what it left unchecked.
+
+======  ============  =================  =========  ========  ========  ========  =========  ============  =================
+Record  Level         Stage reached      WNS (ps)   TNS (ps)  Hold      Overflow  DRC        Area (um2)    Verdict
+======  ============  =================  =========  ========  ========  ========  =========  ============  =================
+R01     nbms_slice    synthesis          +42.7      0         n/a       n/a       n/a        1,050.0       sized, 2 lanes
+R01     nbms_xbar     synthesis          +56.7      0         n/a       n/a       n/a        2,513.1       sized
+R01     nbms_top      synthesis          +43.1      0         n/a       n/a       n/a        605.1         sized
+R02     nbms_slice    placement          +101.1     0         n/a       n/a       n/a        1,247.1       early partial
+R02     nbms_xbar     placement          +80.1      0         n/a       n/a       n/a        3,002.2       early partial
+R02     nbms_top      placement          +116.2     0         n/a       n/a       n/a        800.1         early fail
+R03     nbms_slice    sign-off           +70.8      0         +9.5      0         0          1,380.0       SIGNOFF PASS
+R04     nbms_xbar     sign-off (first)   n/a        n/a       n/a       0         0          3,378.1       FAIL: rtl, gatesim
+R04     nbms_xbar     sign-off           +67.0      0         +6.1      0         0          3,378.1       SIGNOFF PASS
+R05     nbms_top      sign-off (first)   n/a        n/a       n/a       0         n/a        1,353.1       FAIL: structure,
+                                                                                                           crossings, sdc
+R05     nbms_top      sign-off           +83.1      0         +2.3      0         15,049     1,353.1       FAIL: ir, drc,
+                                                                                                           levels
+R06     all           own checks         +77.5      0         +1.4      n/a       n/a        n/a           1 miss
+======  ============  =================  =========  ========  ========  ========  =========  ============  =================
+
+``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's
+``--record`` for its record check.
