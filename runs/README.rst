@@ -29,6 +29,8 @@ R05     nbms_top      sign-off (first)   n/a        n/a       n/a       0       
                                                                                                            crossings, sdc
 R05     nbms_top      sign-off           +83.1      0         +2.3      0         15,049     1,353.1       FAIL: ir, drc,
                                                                                                            levels
+R05     nbms_top      power, ir, levels  n/a        n/a       n/a       n/a       n/a        n/a           ir 8.69%,
+                                                                                                           levels pass
 R06     all           own checks         +77.5      0         +1.4      n/a       n/a        n/a           1 miss
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 

@@ -76,7 +76,25 @@ gave 0.94% (VDD) and 0.96% (VSS), worst at the crossbar, which has M9 but no M8 
 
 Both runs counted the slices by their Liberty views only, because the slice's GDS had been
 streamed again after its sign-off run, so the top did not take the slice run's 21.3 mW for each
-copy. The drop with all four slices counted is therefore not yet measured.
+copy. After a new slice run on that GDS (SIGNOFF PASS, same figures as R03), a run with ``--only
+power,ir,levels`` counted every slice and passed levels, and the drop rose well over the limit.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 138 s
+           note: each nbms_slice counts with the 21.29 mW of its own run
+           note: each nbms_xbar counts with the 6.143 mW of its own run
+   OPEN  ir           0 of 2 items passed, 299 s
+           fail drop/VDD: 8.687 % (at most 2), 60.8 mV at u_slice_1 (148.584, 149.232)
+           fail drop/VSS: 8.387 % (at most 2), 58.7 mV at u_slice_1 (148.392, 149.226)
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: power_mw=94.285
+
+The four slices draw 85 mW of the 94 mW, and their current climbs from the slices' 17 M5 straps
+a rail to the M8 mesh through via stacks only where the two cross. The worst point is in
+``u_slice_1``, the slice furthest from the west and south bumps' neighbours at the notch. The
+next layout needs a denser path from the mesh into the slices (M6 and M7 straps of the top over
+the slices, where the plan lets top wires run, and more straps in the slice); none was run.
 
 4 Not checked
 =============

@@ -24,14 +24,14 @@ no router or DRC violation.
 |---|---|---|
 | `nbms_slice` | SIGNOFF PASS | `runs/r03_slice_signoff.rst` |
 | `nbms_xbar` | SIGNOFF PASS | `runs/r04_xbar_signoff.rst` |
-| `nbms_top` | SIGNOFF FAIL: drc in the top grid, ir, levels (all listed in `signoff/pending`) | `runs/r05_top_signoff.rst` |
+| `nbms_top` | not signed off: drc in the top grid and ir fail (listed in `signoff/pending`); every other check passes | `runs/r05_top_signoff.rst` |
 
 Open:
 
 - The top fails sign-off's DRC in its own power grid (V6 via spacing in the M6 to M7 via arrays,
-  M6 and M7 shapes over the maximum width, and eight M4 spacing markers), its static drop is not
-  yet measured with all four slices counted, and its levels check needs a slice run on the
-  slice's current GDS.
+  M6 and M7 shapes over the maximum width, and eight M4 spacing markers), and its static drop is
+  8.7% against 2% with every slice counted at its own run's power: the slices' current has too
+  few via stacks from the top's mesh onto their M5 straps.
 - The 1.06 GHz revision has not been started. No ECO round, ECO configuration or frozen-database
   comparison exists yet, so the design is not signed off at its final target.
 - The crossbar's utilization is 53.0% against its 52% target (`signoff/pending`).
@@ -53,7 +53,7 @@ The figures below come from the runs named in the table, made on the commits tha
 | Utilization | slice 54%, crossbar 52% | 53.6%, 53.0% (miss) | R06 |
 | Top channels | at most 12 um | 12.0 um | R06 |
 | SLVT share | at most 35% | 0.6% slice, 8.1% crossbar, 9.3% top | R06 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.51% slice, 0.23% crossbar, top open: 0.96% with the bump array, slices counted by Liberty only | R03, R04, R05 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.51% slice, 0.23% crossbar, 8.69% top (miss) | R03, R04, R05 |
 | SRAM power in the drop run | at least 3.0 mW each | 3.000 mW least, after `power.macro_mw` | R06 |
 | Port-register clock skew | within 49 ps of the mean | 20.8 ps (slow), 13.1 ps (fast), flat | R06 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
