@@ -37,6 +37,10 @@ Open:
 - The crossbar's utilization is 53.0% against its 52% target (`signoff/pending`).
 - Four mutant survivors have no test yet (`doc/verification.rst`, section 5).
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates.
+- `make signoff` and `make views` have not been run from a clean checkout. Each level was built
+  stage by stage with make and signed off by runs started by hand, which the records name.
+- The CI command `make ci` passed from a fresh clone with an empty HOME at commit f7182ef, in
+  about ten minutes.
 
 The figures below come from the runs named in the table, made on the commits that each record names; the RTL of every figure is that of commit 80d9ee5.
 
