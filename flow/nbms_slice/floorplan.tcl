@@ -161,7 +161,11 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
 define_pdn_grid -name sram -macro -cells [list $d_ram_master $e_ram_master] \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
-add_pdn_connect -grid sram -layers [list M4 $strap_layer]
+
+# One column of cuts a via: the VSS strap over u_e_ram_1_* runs 0.03 um
+# from their pin edge, and its two-column vias came within 0.036 um of the
+# M4 wires that leave the pins, under the deck's 0.040 um
+add_pdn_connect -grid sram -layers [list M4 $strap_layer] -max_columns 1
 
 pdngen
 

@@ -35,7 +35,11 @@ set reset_pins [get_pins {u_core_rst_sync.stage*_q*/RESETN}]
 if {[llength $reset_pins] != 2} {
   error "clock: found [llength $reset_pins] reset pins of the synchronizer, not 2"
 }
-for {set count 0} {$count < $reset_delay_count} {incr count} {
-  set_dont_touch [insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_pins \
-    -buffer_name reset_delay -net_name reset_delay_net]
+
+# Each stage gets a chain of its own, since repair may have split the net
+foreach pin $reset_pins {
+  for {set count 0} {$count < $reset_delay_count} {incr count} {
+    set_dont_touch [insert_buffer -buffer_cell $reset_delay_cell -load_pins $pin \
+      -buffer_name reset_delay -net_name reset_delay_net]
+  }
 }

@@ -87,6 +87,15 @@ set mesh_width         1.6
 set mesh_spacing       1.0
 set mesh_pitch         21.6
 
+# Via stacks down from the mesh keep the layer that crosses the mesh strap
+# (M6 under M8, M7 under M9) at the least width, since the kit's deck allows
+# it 0.64 um across and a stack under a 1.6 um strap was that wide. The
+# layer along the strap keeps its width, which encloses the cuts: narrowed
+# too, it left V7 unenclosed. The cuts stand 0.078 um apart, as the deck's
+# V6 spacing asks, and 0.114 um in stacks that pass V8.
+set v6_cut_pitch       0.078
+set v8_cut_pitch       0.114
+
 # The M5 straps stand this far from the M5 pins on the south edge, three of
 # which they overlapped
 set pin_grid_keepout   0.1
