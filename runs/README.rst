@@ -31,6 +31,8 @@ R05     nbms_top      sign-off           +83.1      0         +2.3      0       
                                                                                                            levels
 R05     nbms_top      power, ir, levels  n/a        n/a       n/a       n/a       n/a        n/a           ir 8.69%,
                                                                                                            levels pass
+R05     nbms_top      sign-off (grid 2)  +62.9      0         +8.4      0         52         1,305.5       FAIL: ir, drc,
+                                                                                                           record
 R06     all           own checks         +77.5      0         +1.4      n/a       n/a        n/a           1 miss
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 

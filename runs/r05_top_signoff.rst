@@ -96,7 +96,27 @@ a rail to the M8 mesh through via stacks only where the two cross. The worst poi
 next layout needs a denser path from the mesh into the slices (M6 and M7 straps of the top over
 the slices, where the plan lets top wires run, and more straps in the slice); none was run.
 
-4 Not checked
+4 Second layout
+===============
+
+The grid was then rebuilt with the commit that follows this record: via stacks from the mesh
+onto the partitions keep their M6 and M7 metal at the least width and their V6 cuts 78 nm apart
+(114 nm where they pass V8), the slice's SRAM grid vias take one column of cuts, and each stage
+of the reset synchronizer gets its own delay chain. The slice signed off again on it (SIGNOFF
+PASS, setup +56.3 ps, hold +7.7 ps, drop 0.36%). The top's whole run then gave the lines below.
+
+.. code-block:: text
+
+   FAIL  drc   rule/V7.M7.EN.1: 52 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+               at (143.10, 97.74) in nbms_top, (137.70, 97.74) in nbms_top, ...
+   OPEN  ir    drop/VDD: 8.7061 % (at most 2), 60.9 mV at u_slice_1 (148.584, 149.232)
+   FAIL  record  setup_slack_ns 0.062912, recorded as 0.083086
+
+The four earlier DRC rules no longer fail. The narrowed stacks lost the M7 that enclosed their
+V7 cuts, and they left one cut a stack where the slices' current climbs to the mesh, so the drop
+stays at 8.7%. Setup was +62.9 ps and hold +8.4 ps.
+
+5 Not checked
 =============
 
 The DRC markers lie in the top's own power grid: its M6 to M7 via arrays are spaced below the

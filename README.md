@@ -28,10 +28,12 @@ no router or DRC violation.
 
 Open:
 
-- The top fails sign-off's DRC in its own power grid (V6 via spacing in the M6 to M7 via arrays,
-  M6 and M7 shapes over the maximum width, and eight M4 spacing markers), and its static drop is
+- The top fails sign-off's DRC in its own power grid (52 markers of V7 enclosure by M7 at the
+  via stacks onto the partitions, after a second grid removed the first layout's V6, M6, M7 and
+  M4 markers), and its static drop is
   8.7% against 2% with every slice counted at its own run's power: the slices' current has too
-  few via stacks from the top's mesh onto their M5 straps.
+  few via cuts from the top's mesh onto their M5 straps. The top's recorded figures need a
+  whole run with `--record` on the second grid.
 - The 1.06 GHz revision has not been started. No ECO round, ECO configuration or frozen-database
   comparison exists yet, so the design is not signed off at its final target.
 - The crossbar's utilization is 53.0% against its 52% target (`signoff/pending`).
