@@ -25,3 +25,8 @@ ir_drop_pct = 1.0              # this level's share of the 3% static drop
 [routing]
 top_layer = "M5"
 
+# Frozen outline of the bank slice
+[[goal]]
+figure = "die_area_um2"
+min = 8465.2
+max = 8465.4

@@ -81,3 +81,9 @@ max = 4096
 [[goal]]
 figure = "bench_detector_out_cycles"
 max = 4096
+
+# Frozen outline of the top, as the bounding rectangle of the notched die
+[[goal]]
+figure = "die_area_um2"
+min = 59500.3
+max = 59500.5

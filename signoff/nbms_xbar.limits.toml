@@ -24,3 +24,9 @@ ir_drop_pct = 1.0              # this level's share of the 3% static drop
 
 [routing]
 top_layer = "M6"
+
+# Frozen outline of the crossbar
+[[goal]]
+figure = "die_area_um2"
+min = 6858.3
+max = 6858.5
