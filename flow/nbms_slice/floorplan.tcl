@@ -24,36 +24,16 @@ if {[array size d_ram] != 2 || [array size e_ram] != 4} {
 
 lassign [master_size $d_ram(0)] d_width d_height
 lassign [master_size $e_ram(0,0)] e_width e_height
-set sram_area [expr {2 * $d_width * $d_height + 4 * $e_width * $e_height}]
 
 # ==============================================================================
 # Outline
 # ==============================================================================
 
-# The SRAMs stand in one row along the south edge. One D SRAM and the port
-# strip set the core's height, and the area sets its width: four SRAM
-# columns and two lane channels.
-set placed_area [expr {$synth_cell_area + $synth_registers * $scan_flop_growth}]
-set free_area   [expr {$placed_area * $cell_growth / $target_utilization}]
-set core_area   [expr {$free_area + $sram_area}]
-set core_height [expr {$d_height + $strip_height}]
-set core_width  [expr {$core_area / $core_height}]
-
-set lane_width [expr {($core_width - 2 * $d_width - 2 * $e_width) / 2}]
-if {$lane_width < $min_lane_width} {
-  puts [format "floorplan: lane channel of %.2f um widened to %.2f um" $lane_width $min_lane_width]
-  set lane_width $min_lane_width
-  set core_width [expr {2 * $d_width + 2 * $e_width + 2 * $lane_width}]
-}
-
-set die_width  [snap_up [expr {$core_width + 2 * $core_margin}] $die_step_x]
-set die_height [snap_up [expr {$core_height + 2 * $core_margin}] $die_step_y]
-
-initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
-  -site $site_name
+# The SRAMs stand in one row along the south edge, under a port strip.
+# The outline is the frozen one of setup.tcl; the lane channels share what
+# the four SRAM columns leave of the core's width.
+lassign $die_box die_x0 die_y0 die_width die_height
+initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [[ord::get_db_block] getCoreArea]
@@ -62,6 +42,9 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set lane_width [expr {($core_x1 - $core_x0 - 2 * $d_width - 2 * $e_width) / 2}]
+if {$lane_width < $min_lane_width} {
+  error [format "floorplan: lane channel of %.2f um is under %.2f um" $lane_width $min_lane_width]
+}
 
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]

@@ -17,28 +17,20 @@ set hold_margin        6
 # Outline
 # ==============================================================================
 
-# Standard-cell area (SRAMs left out) and registers of the first synthesis.
-# Each register grows by 0.0729 um2 when it becomes a scan flop. The outline
-# keeps 17% more for taps, the clock tree and repair buffers up to the
-# routed database, since the slice grew 16.7% from its scan netlist and
-# reached 54.2% against 54% with the plan's 15%.
-set synth_cell_area    1051.5
-set synth_registers    1970
-set scan_flop_growth   0.0729
+# The outline is frozen: the die and core boxes of the routed slice of
+# record, as the plan's section 11 derives them from the measured cell area
+# and growth. They no longer follow synthesis.
+set die_box            {0 0 93.312 90.720}
+set core_box           {0.540 0.540 92.772 90.180}
+
+# Growth from the scan netlist to the routed database that the outline
+# allows for, and the utilization it reaches then. The floorplan targets
+# fail a placement that leaves no room for that growth.
 set cell_growth        1.17
 set target_utilization 0.54
 
-# The port strip holds about 270 boundary registers and their port buffers,
-# which fill a few of its 20 rows, and the lane channel must keep room for
-# the lane logic between the two SRAM halos
-set strip_height       5.4
+# The lane channels between the two SRAM halos hold the lane logic
 set min_lane_width     8.0
-
-# Die margin around the core, and the snap of the die so that a mirrored
-# copy at the top keeps its pins and straps on the top's tracks
-set core_margin        0.54
-set die_step_x         0.432
-set die_step_y         2.16
 
 # ==============================================================================
 # SRAMs

@@ -24,19 +24,20 @@ lassign [master_size $xbar] xbar_width xbar_height
 # Outline
 # ==============================================================================
 
-# The north row (u_slice_0, u_slice_1) and the channel to the notch fill the
-# two thirds of the width left of the notch. The south row (strip, u_xbar,
-# u_slice_2, u_slice_3) leaves the top logic region at its east end, under
-# the notch. Both rows start at the east side of the decoder buffer strip.
-set row_x0 [expr {$die_margin + $west_strip_width}]
-set north_end [expr {$row_x0 + 2 * $slice_width + $block_gap}]
-set die_width [snap_up [expr {($north_end + $notch_channel) / (1 - $notch_width_share)}] $die_step_x]
+# The frozen outline and notch of setup.tcl. The north row (u_slice_0,
+# u_slice_1) and the channel to the notch fill the two thirds of the width
+# left of the notch. The south row (strip, u_xbar, u_slice_2, u_slice_3)
+# leaves the top logic region at its east end, under the notch.
+lassign $die_box die_x0 die_y0 die_width die_height
+lassign $notch_origin notch_x notch_y
 
-set south_height [expr {max($slice_height, $xbar_height)}]
-set die_height [snap_up [expr {2 * $die_margin + $south_height + $spine_width + $slice_height}] $die_step_y]
-
-set notch_x [expr {$die_width * (1 - $notch_width_share)}]
-set notch_y [expr {$die_height * (1 - $notch_height_share)}]
+proc on_grid {value step} {
+  set steps [expr {$value / $step}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+if {![on_grid $notch_x $notch_step_x] || ![on_grid $notch_y $notch_step_y]} {
+  error "floorplan: the notch's corner ($notch_x, $notch_y) is off the site and row grid"
+}
 
 # The die is the bounding rectangle, and the notch is blocked on every
 # layer so that no wire or strap enters it. The core, and so every row, is
@@ -73,23 +74,44 @@ puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.
 # ==============================================================================
 
 # Port edges face the spine: the south row as built, the north row mirrored
-# about x.
-set south_y [snap_up $die_margin $block_step_y]
-set north_y [snap_up [expr {$south_y + $south_height + $spine_width}] $block_step_y]
-
-set xbar_x    [snap_up $row_x0 $block_step_x]
-set slice_2_x [snap_up [expr {$xbar_x + $xbar_width + $block_gap}] $block_step_x]
-set slice_3_x [snap_up [expr {$slice_2_x + $slice_width + $block_gap}] $block_step_x]
-set slice_0_x $xbar_x
-set slice_1_x [snap_up [expr {$slice_0_x + $slice_width + $block_gap}] $block_step_x]
-
-place_macro -macro_name [$xbar getName]     -location [list $xbar_x $south_y]    -orientation R0
-place_macro -macro_name [$slice(2) getName] -location [list $slice_2_x $south_y] -orientation R0
-place_macro -macro_name [$slice(3) getName] -location [list $slice_3_x $south_y] -orientation R0
-place_macro -macro_name [$slice(0) getName] -location [list $slice_0_x $north_y] -orientation MX
-place_macro -macro_name [$slice(1) getName] -location [list $slice_1_x $north_y] -orientation MX
+# about x. Each partition stands at its frozen place.
+array set place {}
+foreach {name spot} $partition_places {
+  lassign $spot x y orientation
+  if {![on_grid $x $block_step_x] || ![on_grid $y $block_step_y]} {
+    error "floorplan: $name at ($x, $y) is off the partitions' track grid"
+  }
+  set place($name) [list $x $y]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
 foreach inst [concat [list $xbar] [instances_of_master $slice_master]] {
+  if {![info exists place([$inst getName])]} {
+    error "floorplan: [$inst getName] has no frozen place"
+  }
   $inst setPlacementStatus FIRM
+}
+lassign $place(u_xbar) xbar_x south_y
+lassign $place(u_slice_2) slice_2_x
+lassign $place(u_slice_3) slice_3_x
+lassign $place(u_slice_0) slice_0_x north_y
+lassign $place(u_slice_1) slice_1_x
+
+# The frozen places keep the strip, the gaps, the spine, the channel to the
+# notch and the die margins that the plan gives them
+set south_height [expr {max($slice_height, $xbar_height)}]
+set room [list \
+  "decoder strip"       [expr {$xbar_x - $die_margin}]                         $west_strip_width \
+  "crossbar gap"        [expr {$slice_2_x - $xbar_x - $xbar_width}]            $block_gap \
+  "south slice gap"     [expr {$slice_3_x - $slice_2_x - $slice_width}]        $block_gap \
+  "north slice gap"     [expr {$slice_1_x - $slice_0_x - $slice_width}]        $block_gap \
+  "spine"               [expr {$north_y - $south_y - $south_height}]           $spine_width \
+  "notch channel"       [expr {$notch_x - $slice_1_x - $slice_width}]          $notch_channel \
+  "north margin"        [expr {$die_height - $north_y - $slice_height}]        $die_margin \
+  "south margin"        $south_y                                               $die_margin]
+foreach {what width least} $room {
+  if {$width < $least - 1e-6} {
+    error [format "floorplan: %s of %.3f um is under %.3f um" $what $width $least]
+  }
 }
 
 set region_x0 [expr {$slice_3_x + $slice_width + $block_gap}]

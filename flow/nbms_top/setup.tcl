@@ -17,29 +17,42 @@ set hold_margin        6
 # Outline
 # ==============================================================================
 
-# The outline is a rectangle with its northeast corner notched out, a third
-# of the width and 40% of the height. The partitions stand in two rows and
-# set its size, see floorplan.tcl.
-set notch_width_share  [expr {1.0 / 3}]
-set notch_height_share 0.4
+# The outline is frozen: the rectangle of the die, with its northeast
+# corner notched out from the notch's origin, and each partition's origin
+# and orientation, as the routed top of record has them. The plan's
+# section 11 derives them from the partitions' outlines, the strip, spine,
+# gaps and channel below, and the notch's shares of a third of the width
+# and 40% of the height. They no longer follow the partitions' views.
+set die_box            {0 0 303.264 196.200}
+set notch_origin       {202.176 117.720}
+set partition_places {
+  u_xbar    {7.344 1.152 R0}
+  u_slice_2 {85.104 1.152 R0}
+  u_slice_3 {180.576 1.152 R0}
+  u_slice_0 {7.344 103.872 MX}
+  u_slice_1 {102.816 103.872 MX}
+}
 
 # Strip of top rows for the decoder port buffers between the west die edge
 # and the crossbar, the spine between the rows, the gap between partitions
 # in a row, and the channel between u_slice_1 and the notch, which holds the
-# detector output buffers
+# detector output buffers. The floorplan fails a frozen place that leaves
+# less.
 set west_strip_width   6.048
 set spine_width        12.0
 set block_gap          2.16
 set notch_channel      6.048
 set die_margin         1.08
 
-# Partition origins on the grid of the partitions' own pin tracks and rows
+# Partition origins stand on the grid of the partitions' own pin tracks and
+# rows, and the floorplan checks that the frozen ones do
 set block_step_x       0.432
 set block_step_y       0.192
 
-# Die snap: the notch's corner falls on the site grid and on an even row
-set die_step_x         1.296
-set die_step_y         0.9
+# The notch's corner falls on the site grid and on an even row, which the
+# floorplan checks of the frozen one
+set notch_step_x       0.054
+set notch_step_y       0.54
 
 # ==============================================================================
 # Partitions

@@ -7,16 +7,9 @@
 # Outline
 # ==============================================================================
 
-set placed_area [expr {$synth_cell_area + $synth_registers * $scan_flop_growth}]
-set core_area   [expr {$placed_area * $cell_growth / $target_utilization}]
-set core_height [expr {$die_height - 2 * $core_margin}]
-set die_width   [snap_up [expr {$core_area / $core_height + 2 * $core_margin}] $die_step_x]
-
-initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
-  -site $site_name
+# The frozen outline of setup.tcl
+lassign $die_box die_x0 die_y0 die_width die_height
+initialize_floorplan -die_area $die_box -core_area $core_box -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]

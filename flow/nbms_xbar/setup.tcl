@@ -19,24 +19,20 @@ set hold_margin        10
 # Outline
 # ==============================================================================
 
-# Standard-cell area and registers of the first synthesis. Each register
-# grows by 0.0729 um2 when it becomes a scan flop. The outline keeps 21%
-# more for taps, the clock tree and repair buffers up to the routed database,
-# since the first routed crossbar grew 20% from its scan netlist, most of it
-# in hold buffers, and reached 53.0% with the plan's 15%.
-set synth_cell_area    2557.2
-set synth_registers    4229
-set scan_flop_growth   0.0729
+# The outline is frozen: the die and core boxes of the routed crossbar of
+# record, as the plan's section 11 derives them from the measured cell area
+# and growth. The crossbar stands in the south row beside the slices and
+# takes their die height, so that the row leaves no channel above or below
+# it. The boxes no longer follow synthesis.
+set die_box            {0 0 75.600 90.720}
+set core_box           {0.540 0.540 75.060 90.180}
+
+# Growth from the scan netlist to the routed database that the outline
+# allows for, mostly hold buffers, and the utilization it reaches then.
+# The floorplan targets fail a placement that leaves no room for that
+# growth.
 set cell_growth        1.21
 set target_utilization 0.52
-
-# The crossbar stands in the south row beside the slices and takes their
-# die height, one D SRAM (84 um) with the slice's port strip and margins, so
-# that the row leaves no channel above or below it. The width follows from
-# the area.
-set die_height         90.72
-set core_margin        0.54
-set die_step_x         0.432
 
 # ==============================================================================
 # Pins and layers
