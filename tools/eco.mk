@@ -87,23 +87,24 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eco_gds,$(level))))
 
 # ----------------------------------------------------------------------------
-# Partition views
+# Abstract and timing views
 # ----------------------------------------------------------------------------
 
 # As the base views, from the ECO database, each in a session of its own.
 # The constraints open with the revision, so that the views are timed at
-# the ECO's period.
+# the ECO's period. The top reads its partitions by their ECO views.
 define eco_views
 build/$(1)/eco/views/$(1).sdc: $(LAYOUT_SDC_$(1))
 	@mkdir -p $$(@D)
 	@{ echo 'set ::revision eco'; sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis/d' $$<; } > $$@
 
-build/$(1)/eco/views/views.stamp: FORCE build/$(1)/eco/6_final.odb build/$(1)/eco/6_final.spef build/$(1)/eco/views/$(1).sdc
-	$$(call content_stamp,$$@,flow/stages/views.tcl $(LAYOUT_LIB) flow/$(1)/setup.tcl build/$(1)/eco/6_final.odb build/$(1)/eco/6_final.spef build/$(1)/eco/views/$(1).sdc $(call sdc_sources,$(LAYOUT_SDC_$(1))),$(1) eco $$(LAYOUT_VERSION))
+build/$(1)/eco/views/views.stamp: FORCE build/$(1)/eco/6_final.odb build/$(1)/eco/6_final.spef build/$(1)/eco/views/$(1).sdc \
+                                  $(ECO_BLOCK_INPUTS_$(1))
+	$$(call content_stamp,$$@,flow/stages/views.tcl $(LAYOUT_LIB) flow/$(1)/setup.tcl build/$(1)/eco/6_final.odb build/$(1)/eco/6_final.spef build/$(1)/eco/views/$(1).sdc $(call sdc_sources,$(LAYOUT_SDC_$(1))) $(ECO_BLOCK_INPUTS_$(1)),$(1) eco $$(LAYOUT_VERSION))
 
 build/$(1)/eco/views/$(1).lef: build/$(1)/eco/views/views.stamp
 	@echo "views: $(1) eco abstract"
-	@$$(call layout_env,$(1)) FLOW_RESULTS=build/$(1)/eco FLOW_VIEW=lef $(LAYOUT) -threads $(layout_threads) \
+	@$$(call eco_env,$(1)) FLOW_RESULTS=build/$(1)/eco FLOW_VIEW=lef $(LAYOUT) -threads $(layout_threads) \
 	    -no_splash -exit flow/stages/views.tcl > build/$(1)/eco/views/$(1).lef.log 2>&1 \
 	  || { tail -n 20 build/$(1)/eco/views/$(1).lef.log; exit 1; }
 
@@ -113,13 +114,13 @@ endef
 define eco_view_corner
 build/$(1)/eco/views/$(1)_$(2).lib: build/$(1)/eco/views/views.stamp
 	@echo "views: $(1) eco $(2)"
-	@$$(call layout_env,$(1)) FLOW_RESULTS=build/$(1)/eco FLOW_VIEW=$(2) FLOW_VIEW_SDC=build/$(1)/eco/views/$(1).sdc \
+	@$$(call eco_env,$(1)) FLOW_RESULTS=build/$(1)/eco FLOW_VIEW=$(2) FLOW_VIEW_SDC=build/$(1)/eco/views/$(1).sdc \
 	    $(LAYOUT) -threads $(layout_threads) -no_splash \
 	    -exit flow/stages/views.tcl > build/$(1)/eco/views/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 build/$(1)/eco/views/$(1)_$(2).log; exit 1; }
 	@grep -E '^views:' build/$(1)/eco/views/$(1)_$(2).log
 endef
-$(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(call eco_views,$(block))))
+$(foreach level,$(LAYOUT_BLOCKS_nbms_top) $(TOP_LEVEL),$(eval $(call eco_views,$(level))))
 
 # ----------------------------------------------------------------------------
 # Design description at the ECO's period
@@ -138,12 +139,12 @@ build/%/eco/design.json: designs/%.json
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: eco $(LEVELS:=.eco) $(LAYOUT_BLOCKS_nbms_top:=.eco-views)
+.PHONY: eco $(LEVELS:=.eco) $(LEVELS:=.eco-views)
 
 $(LEVELS:=.eco): %.eco: build/%/eco/6_final.odb build/%/eco/6_final.gds build/%/eco/6_final.png \
                         build/%/eco/design.json
-$(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(block).eco-views: build/$(block)/eco/views/$(block).lef \
-  $(foreach corner,$(VIEW_CORNERS),build/$(block)/eco/views/$(block)_$(corner).lib)))
+$(foreach level,$(LEVELS),$(eval $(level).eco-views: build/$(level)/eco/views/$(level).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/$(level)/eco/views/$(level)_$(corner).lib)))
 
 eco: $(LEVELS:=.eco)
 

@@ -138,7 +138,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call layout_gds,$(level))))
 
 # ----------------------------------------------------------------------------
-# Partition views
+# Abstract and timing views
 # ----------------------------------------------------------------------------
 
 # The abstract and each corner's timing view come from the routed database,
@@ -151,8 +151,9 @@ build/$(1)/views/$(1).sdc: $(LAYOUT_SDC_$(1))
 	@mkdir -p $$(@D)
 	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis/d' $$< > $$@
 
-build/$(1)/views/views.stamp: FORCE build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/views/$(1).sdc
-	$$(call content_stamp,$$@,flow/stages/views.tcl $(LAYOUT_LIB) flow/$(1)/setup.tcl build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/views/$(1).sdc $(call sdc_sources,$(LAYOUT_SDC_$(1))),$(1) $$(LAYOUT_VERSION))
+build/$(1)/views/views.stamp: FORCE build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/views/$(1).sdc \
+                              $(LAYOUT_BLOCK_INPUTS_$(1))
+	$$(call content_stamp,$$@,flow/stages/views.tcl $(LAYOUT_LIB) flow/$(1)/setup.tcl build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/views/$(1).sdc $(call sdc_sources,$(LAYOUT_SDC_$(1))) $(LAYOUT_BLOCK_INPUTS_$(1)),$(1) $$(LAYOUT_VERSION))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/views.stamp
 	@echo "views: $(1) abstract"
@@ -196,7 +197,7 @@ $(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(call layout_abstract,$(block)
 
 .PHONY: floorplan place cts route final pictures targets \
         $(LEVELS:=.floorplan) $(LEVELS:=.place) $(LEVELS:=.cts) $(LEVELS:=.route) $(LEVELS:=.final) \
-        $(LEVELS:=.pictures) $(LEVELS:=.targets) $(LAYOUT_BLOCKS_nbms_top:=.views)
+        $(LEVELS:=.pictures) $(LEVELS:=.targets) $(LEVELS:=.views)
 
 $(LEVELS:=.floorplan): %.floorplan: build/%/2_floorplan.odb
 $(LEVELS:=.place): %.place: build/%/3_place.odb
@@ -204,8 +205,8 @@ $(LEVELS:=.cts): %.cts: build/%/4_cts.odb
 $(LEVELS:=.route): %.route: build/%/5_2_route.odb
 $(LEVELS:=.final): %.final: build/%/6_final.odb build/%/6_final.gds build/%/6_final.png
 $(LEVELS:=.pictures): %.pictures: build/%/2_floorplan.png build/%/3_place.png
-$(foreach block,$(LAYOUT_BLOCKS_nbms_top),$(eval $(block).views: build/$(block)/views/$(block).lef \
-  $(foreach corner,$(VIEW_CORNERS),build/$(block)/views/$(block)_$(corner).lib)))
+$(foreach level,$(LEVELS),$(eval $(level).views: build/$(level)/views/$(level).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(corner).lib)))
 
 floorplan: $(LEVELS:=.floorplan)
 place: $(LEVELS:=.place)
