@@ -19,8 +19,6 @@ include tools/flow.mk
 
 $(foreach level,$(LEVELS),$(eval FINAL_DEF_$(level)     ?= build/$(level)/6_final.def))
 $(foreach level,$(LEVELS),$(eval FINAL_GDS_$(level)     ?= build/$(level)/6_final.gds))
-$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) ?= build/$(level)/6_final.v))
-$(foreach level,$(LEVELS),$(eval FINAL_SPEF_$(level)    ?= build/$(level)/6_final.spef))
 $(foreach level,$(LEVELS),$(eval VIEW_LEF_$(level)      ?= build/$(level)/views/$(level).lef))
 $(foreach level,$(LEVELS),$(eval VIEW_LIBS_$(level)     ?= $(foreach corner,slow typical fast,build/$(level)/views/$(level)_$(corner).lib)))
 
@@ -213,25 +211,72 @@ check-cases:
 	@$(call expect_failures,$(CHECK_CASES))
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the top
+# Hand-off views of every level and revision
 # ----------------------------------------------------------------------------
 
-VIEWS := $(addprefix build/views/$(TOP_LEVEL),.gds .lef .v .spef .func.sdc .shift.sdc \
-           $(foreach corner,slow typical fast,_$(corner).lib))
+REVISIONS    := base eco
+VIEW_CORNERS ?= slow typical fast
 
-views: $(VIEWS)
+# Results of each revision, as the layout and ECO includes leave them
+$(foreach level,$(LEVELS),$(eval RESULTS_base_$(level) ?= build/$(level)))
+$(foreach level,$(LEVELS),$(eval RESULTS_eco_$(level)  ?= build/$(level)/eco))
 
-build/views/$(TOP_LEVEL).gds: $(FINAL_GDS_$(TOP_LEVEL))
-build/views/$(TOP_LEVEL).lef: $(VIEW_LEF_$(TOP_LEVEL))
-build/views/$(TOP_LEVEL).v: $(FINAL_NETLIST_$(TOP_LEVEL))
-build/views/$(TOP_LEVEL).spef: $(FINAL_SPEF_$(TOP_LEVEL))
-build/views/$(TOP_LEVEL).func.sdc: constraints/$(TOP_LEVEL).func.sdc
-build/views/$(TOP_LEVEL).shift.sdc: constraints/$(TOP_LEVEL).shift.sdc
-$(foreach corner,slow typical fast,$(eval build/views/$(TOP_LEVEL)_$(corner).lib: build/$(TOP_LEVEL)/views/$(TOP_LEVEL)_$(corner).lib))
+# Core clock period of each revision, which the check finds in its SDC
+PERIOD_NS_base  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+                    designs/$(TOP_LEVEL).json)
+PERIOD_NS_eco   = $(ECO_PERIOD_NS)
 
-$(VIEWS):
+handoff_files = $(addprefix build/views/$(1)/$(2)/$(2),.gds .lef .v .func.sdc .shift.sdc \
+                  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_FILES := $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(call handoff_files,$(revision),$(level))))
+
+views: $(HANDOFF_FILES)
+	@python3 scripts/views_check.py --views build/views --levels '$(LEVELS)' --corners '$(VIEW_CORNERS)' \
+	   --kit-libs $(LIB_DIR) --clock core_clk $(foreach revision,$(REVISIONS),--period $(revision)=$(PERIOD_NS_$(revision))) \
+	   | tee build/views/check.txt
+
+define handoff_copies
+build/views/$(1)/$(2)/$(2).gds: $(RESULTS_$(1)_$(2))/6_final.gds
+build/views/$(1)/$(2)/$(2).v: $(RESULTS_$(1)_$(2))/6_final.v
+build/views/$(1)/$(2)/$(2).lef: $(RESULTS_$(1)_$(2))/views/$(2).lef
+endef
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(revision),$(level)))))
+
+# The kit has one set of extraction rules, so every corner's SPEF is a copy
+# of the one extraction
+define handoff_corner_copies
+build/views/$(1)/$(2)/$(2)_$(3).lib: $(RESULTS_$(1)_$(2))/views/$(2)_$(3).lib
+build/views/$(1)/$(2)/$(2)_$(3).spef: $(RESULTS_$(1)_$(2))/6_final.spef
+endef
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call handoff_corner_copies,$(revision),$(level),$(corner))))))
+
+$(filter-out %.sdc,$(HANDOFF_FILES)):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Each SDC opens with its revision and says what it needs outside the
+# repository
+define handoff_sdc_note
+# Revision @REVISION@ of @FILE@, as make views writes it.
+# Read it after the netlist, the Liberty and the SPEF, with the Tcl
+# variable ::clock_tree_built set to 1. Port budgets count from the
+# registers' mean clock arrival through at_mean_arrival, which it sources
+# from /opt/signoff/sdc.tcl. Where that file is missing, define
+# at_mean_arrival CLOCK to return "-clock CLOCK -reference_pin PIN" for a
+# register near the mean, and remove the source line.
+set ::revision @REVISION@
+
+endef
+export handoff_sdc_note
+
+define handoff_sdc
+build/views/$(1)/$(2)/$(2).$(3).sdc: constraints/$(2).$(3).sdc
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' "$$$$handoff_sdc_note" | sed -e 's|@REVISION@|$(1)|' -e 's|@FILE@|$$<|'; cat $$<; } > $$@
+endef
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(foreach mode,func shift,\
+  $(eval $(call handoff_sdc,$(revision),$(level),$(mode))))))
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -261,7 +261,8 @@ SRAM is counted at no less than 3.0 mW in the drop run.
 ----------------
 
 The Makefile builds the views below for each revision, for ``nbms_top`` and for each partition
-level, from a clean checkout.
+level, from a clean checkout. The Sylph-NBMS hand-off views document gives the folder and files of
+each revision and level, and states that the three SPEF files of a level are one extraction.
 
 =======  =========================================================
 View     Content

@@ -79,7 +79,7 @@ Command                          Result
 ===============================  ==============================================================
 ``make nbms_slice.eco``          ``build/nbms_slice/eco/6_final`` (database, DEF, netlist,
                                  SPEF, GDS, picture) and ``design.json`` at 0.9434 ns
-``make nbms_slice.eco-views``    the partition's ECO abstract and slow, typical and fast views
+``make nbms_slice.eco-views``    the level's ECO abstract and slow, typical and fast views
 ``make eco``                     the ECO of every level
 ``make eco-changes``             the change count of every level against 3.0%
 ``make eco-flat-timing``         flat timing of the ECO netlists at the ECO revision

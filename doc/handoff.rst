@@ -1,0 +1,253 @@
+..
+   ----------------------------------------------------------------------
+   handoff.rst
+   Hand-off views of both revisions
+   ----------------------------------------------------------------------
+
+=============================
+Sylph-NBMS hand-off views
+=============================
+
+--------
+1 Design
+--------
+
+Sylph-NBMS is the nonbinary LDPC message store of a disk read-channel SoC, built on ASAP7 as three
+sign-off levels. The top ``nbms_top`` holds four hardened bank slices (``nbms_slice``, six SRAMs
+each), the hardened permutation crossbar (``nbms_xbar``), and its own detector converter, sweep
+sequencer and AHB-Lite register block. The base revision is closed at 1.02 GHz. The ECO revision
+runs at 1.06 GHz and is a scripted timing ECO on the routed databases of the base revision, with
+the same RTL, outline and pins. Every level of both revisions is handed off as the views below.
+
+-------
+2 Views
+-------
+
+2.1 Folders
+===========
+
+``make views`` writes one folder for each revision and level. The table below gives each folder,
+the results it is copied from and the ``core_clk`` period of its functional mode.
+
+==========  ==============  ================================  ==========================  ===========
+Revision    Level           Folder                            Copied from                 core_clk
+==========  ==============  ================================  ==========================  ===========
+base        ``nbms_slice``  ``build/views/base/nbms_slice``   ``build/nbms_slice``        980.39 ps
+base        ``nbms_xbar``   ``build/views/base/nbms_xbar``    ``build/nbms_xbar``         980.39 ps
+base        ``nbms_top``    ``build/views/base/nbms_top``     ``build/nbms_top``          980.39 ps
+eco         ``nbms_slice``  ``build/views/eco/nbms_slice``    ``build/nbms_slice/eco``    943.40 ps
+eco         ``nbms_xbar``   ``build/views/eco/nbms_xbar``     ``build/nbms_xbar/eco``     943.40 ps
+eco         ``nbms_top``    ``build/views/eco/nbms_top``      ``build/nbms_top/eco``      943.40 ps
+==========  ==============  ================================  ==========================  ===========
+
+2.2 Files
+=========
+
+Every folder holds the eleven files below, named by its level (``LEVEL``). The sizes are those of
+the run in section 4.
+
+========================  =======================================  ===============  =============================
+File                      Content                                  Corner or mode   Size (slice, crossbar, top)
+========================  =======================================  ===============  =============================
+``LEVEL.gds``             layout, with the partitions merged into  none             15.0, 36.8, 101.2 MB
+                          the top and the SRAMs as black boxes
+``LEVEL.lef``             abstract with pins, obstructions and     none             44 kB, 236 kB, 275 kB
+                          supply pins
+``LEVEL.v``               final netlist with scan, without taps    none             1.1, 2.8, 1.2 MB
+                          and fillers
+``LEVEL_slow.lib``        timing model                             slow (SS)        0.7, 4.0, 3.1 MB
+``LEVEL_typical.lib``     timing model                             typical (TT)     0.7, 3.9, 3.1 MB
+``LEVEL_fast.lib``        timing model                             fast (FF)        0.7, 4.1, 3.1 MB
+``LEVEL_slow.spef``       extracted parasitics                     slow (SS)        14.6, 24.4, 21.7 MB
+``LEVEL_typical.spef``    the same extraction                      typical (TT)     the same
+``LEVEL_fast.spef``       the same extraction                      fast (FF)        the same
+``LEVEL.func.sdc``        constraints of the revision              func             5 kB, 5 kB, 7 kB
+``LEVEL.shift.sdc``       constraints of the revision              shift            4 kB, 4 kB, 6 kB
+========================  =======================================  ===============  =============================
+
+``build/views/manifest.tsv`` gives the size and SHA-256 sum of every file, and
+``build/views/check.txt`` the result of the check in section 2.6.
+
+2.3 Liberty
+===========
+
+Each timing model is written from the routed database with one corner's cell libraries loaded in a
+session of its own, because with several corners loaded every model takes the slow corner's clock
+to output. Clocks are propagated, so each clock-to-output arc holds the level's own clock tree.
+The model reads the functional constraints of its revision without ``set_driving_cell``, so its
+arcs leave out the driver of the clock port, and without ``set_case_analysis``, so the scan arcs
+stay in it for the shift mode. The top's models read the partitions by their models of the same
+corner and revision. The nominal conditions of each corner are those of the kit's libraries, as
+listed below.
+
+==========  ==============  ===========  =============
+Corner      Kit libraries   Voltage      Temperature
+==========  ==============  ===========  =============
+slow        SS              0.63 V       100 C
+typical     TT              0.70 V       25 C
+fast        FF              0.77 V       0 C
+==========  ==============  ===========  =============
+
+2.4 SPEF
+========
+
+The three SPEF files of a level are one and the same extraction, byte for byte. The ASAP7 kit has
+one set of extraction rules with a single density model, and no rules for a slow or fast RC corner,
+so the flow can write only that extraction. It is made once in the final stage, after the database
+and DEF are written, and the ECO stage extracts its own database in the same way. The three files
+carry the corner names only so that a flow which reads one SPEF for each corner finds them. The
+differences between the corners of a view therefore come from the cell libraries alone, and wire
+resistance and capacitance do not vary with the corner. Sign-off extracts its SS, TT and FF
+parasitics with the same single set of rules.
+
+2.5 SDC
+=======
+
+Each SDC is the project's constraint file of its level and mode, opened with a comment and
+``set ::revision base`` or ``set ::revision eco``, so that it selects the numbers of its revision
+as sign-off does. The numbers that differ between the revisions are listed in the 1.06 GHz timing
+ECO document, section 1. The shift mode does not depend on the revision.
+
+The SDC sources no project file. It sources ``/opt/signoff/sdc.tcl`` by its absolute path for
+``at_mean_arrival``, by which the port budgets count from the registers' mean clock arrival. The
+SDC must be read after the netlist, the Liberty and the SPEF, with the Tcl variable
+``::clock_tree_built`` set to 1, so that the clocks are propagated before the budgets are placed.
+Where that file is missing, ``at_mean_arrival CLOCK`` must be defined to return ``-clock CLOCK
+-reference_pin PIN`` for a register near the mean arrival, and the ``source`` line removed. The
+comment at the head of each file says the same.
+
+2.6 Check
+=========
+
+``make views`` ends with ``scripts/views_check.py``, which fails on any of the following.
+
+* A file of section 2.2 is missing or empty.
+* The LEF has no macro of the level, the netlist no module of it, or the GDS no header record.
+* A Liberty file is not the library ``LEVEL_CORNER``, or its nominal process, voltage and
+  temperature differ from the kit's library of its corner.
+* An output pin's clock-to-output arc of ``core_clk`` is not slower at the slow corner than at the
+  fast one, by the mean of its rise table.
+* The functional SDC, run in a plain Tcl interpreter, does not create ``core_clk`` at the period of
+  its revision, or an SDC sources a file by a relative path.
+
+The check also prints whether the three SPEF files of a level are the same extraction.
+
+---------------------------
+3 Revisions and the ECO
+---------------------------
+
+The ECO revision is made by ``flow/stages/eco.tcl``, with each level's margins in
+``flow/LEVEL/eco.tcl`` and its make rules in ``tools/eco.mk``. It reads the routed base database
+and its SPEF, sets ``revision`` to ``eco`` before the constraints, repairs setup and then hold, and
+may change at most 3% of a level's instances. Only changed cells are legalized and rewired. The
+1.06 GHz timing ECO document, section 2, describes the steps.
+
+Every level met 943.40 ps as routed, so the ECO changed no instance at any level. The ECO
+revision's GDS, LEF, netlist and SPEF are therefore byte-identical to the base revision's, and so
+is every Liberty file but the crossbar's slow one, whose minimum period differs in the last digits.
+The two revisions differ in their functional SDCs, which give the period and the top's port
+budgets.
+
+Each level's ECO is signed off by its own configuration, as listed below.
+
+==================================  ===============================================================
+Configuration                       Reads
+==================================  ===============================================================
+``signoff/nbms_slice_eco.toml``     the slice's ECO DEF and GDS, mode func with ``revision = "eco"``
+``signoff/nbms_xbar_eco.toml``      the crossbar's ECO DEF and GDS, mode func with
+                                    ``revision = "eco"``
+``signoff/nbms_top_eco.toml``       the top's ECO DEF and GDS, mode func with ``revision = "eco"``
+                                    and the 425 ps decoder and 330 ps detector budgets, and the
+                                    partitions by their ECO views and GDS
+==================================  ===============================================================
+
+Each configuration includes its level's locked limits, reads a design description whose core clock
+is 0.9434 ns (``build/LEVEL/eco/design.json``), and compares the ECO with the base DEF in its
+``[frozen]`` table. Its goals are a period of at most 0.9434 ns and setup and hold slack of at
+least 0.
+
+----------------------------
+4 Rebuilding and run times
+----------------------------
+
+Both revisions are rebuilt from a clean checkout by make, and each target first builds what it
+needs, from synthesis on. The ECO revision starts from the base revision's routed databases, so it
+cannot be built alone. The targets are listed below.
+
+==========================  ========  ==========================================================
+Command                     Revision  Result
+==========================  ========  ==========================================================
+``make final``              base      every level's routed database, GDS and picture
+``make LEVEL.views``        base      the level's LEF and slow, typical and fast Liberty
+``make eco``                eco       every level's ECO database, GDS and picture
+``make LEVEL.eco-views``    eco       the level's LEF and slow, typical and fast Liberty
+``make views``              both      every target above that is out of date, then the views of
+                                      section 2 and their check
+``make signoff``            both      sign-off of every base and ECO configuration and the
+                                      project's own checks
+==========================  ========  ==========================================================
+
+A stage reruns only when the content of its inputs changes. The GDS merge reruns when a DEF or
+the merge script is newer than its GDS, which is the case in every fresh checkout.
+
+The times below were measured on the build machine with four layout threads.
+
+========================================================================  ===============
+Run                                                                       Time
+========================================================================  ===============
+``make views`` on the routed databases of both revisions, with every GDS  1 min 26 s
+merge, LEF and Liberty file written again (24 layout sessions, 6 GDS
+merges, 66 files)
+``make views`` on the same databases, whose levels' layout settings had    1 min 52 s
+changed since the ECO databases were made, so the ECO stage of every
+level ran again
+``make views`` with every view up to date                                 4 s
+``make views`` from a clean checkout                                      open, left for
+                                                                          the release run
+                                                                          record
+========================================================================  ===============
+
+The time from a clean checkout is the one open figure of this document.
+
+----------------------------
+5 What the views rest on
+----------------------------
+
+The views rest on the following models and rules.
+
+* The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have one typical Liberty view, which is
+  read at every corner. The constraints derate the SRAM delays and checks by 10% each way. The
+  SRAM timing and power in every view are therefore estimates, and so is the top's static drop.
+* The kit has no layout of the SRAMs, so each GDS holds them as black boxes, and the SoC must
+  place the real macros.
+* One set of extraction rules serves every corner (section 2.4).
+* The timing model leaves out path exceptions that are given with ``-through`` or ``-to``, so its
+  arcs may be tighter than the routed design.
+
+-------
+6 Open
+-------
+
+The items below are open at hand-off, each for the reason given.
+
+===============================  ==================================================================
+Item                             Reason
+===============================  ==================================================================
+ECO sign-off, ``frozen``         The three ECO configurations stop in their frozen check because
+                                 the ECO DEF equals the base DEF, which the check will not compare
+                                 with itself. The rows stand in ``signoff/pending`` as ``tool:``
+                                 rows. ``make eco-changes`` stands in and counts 0 changed
+                                 instances of 8,954 (slice), 23,856 (crossbar) and 11,784 (top).
+ECO sign-off, ``levels``         The top's ECO configuration is open in its levels check because
+                                 its partitions' ECO configurations are open.
+DRC                              The kit has no sign-off deck, and sign-off runs the flow's deck
+                                 on sampled windows of 10 um, 36 of them or a fifth, whichever is
+                                 more. The top is checked on about a fifth of its die and each
+                                 partition on 36 windows. The rest is not checked.
+Mutant survivors                 Three of the 50 mutants drawn at the top survive, and no test at
+                                 the top's ports can tell them from the design. The slice's own
+                                 draw leaves one, and the design's bench catches 28 of the
+                                 crossbar's 30. The Sylph-NBMS verification summary gives the
+                                 reasons in sections 2 and 6.
+Clean-checkout run time          The release run record gives the time (section 4).
+===============================  ==================================================================

@@ -41,7 +41,8 @@ Open:
   top (`doc/verification.rst`, sections 2 and 6). The crossbar bench catches 30 of 30 of the
   crossbar's draw, but only the design's own bench counts at a release (28 of 30).
 - The DRC deck runs on windows that sign-off samples; the rest of each die is not checked.
-- `make views` ran on the main checkout's build, not from a clean checkout.
+- `make views` ran on a copy of the routed databases (1 min 26 s with every view written again), not
+  from a clean checkout.
 
 The CI command `make ci` passed from a fresh clone with an empty HOME at commit 836b393, in about
 five minutes.
@@ -90,7 +91,7 @@ and which tool runs each step.
 | `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change count and ECO flat timing |
 | `make bumps` | The top's bump table for sign-off, from its routed grid |
 | `make model` | The two protocol models (outside CI) |
-| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views` | Hand-off views of both revisions (`base`, `eco`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
 
 Only `SIGNOFF PASS` from `signoff run` at every level, with the own checks passing, is sign-off.
 Open items stand in `signoff/pending` with their figures.
@@ -100,6 +101,7 @@ Open items stand in `signoff/pending` with their figures.
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and the derivation of sizes and margins
 - `doc/interface.rst`: ports, registers and behaviour, precise enough to verify from
 - `doc/integration.rst`: integration notes
+- `doc/handoff.rst`: the hand-off views of both revisions, what they rest on and what is open
 - `doc/design_review.rst`: the design review and the test or run that covers each finding
 - `doc/protocol_model.rst`: the protocol models
 - `doc/verification.rst`: testbenches, coverage and mutants
