@@ -96,10 +96,18 @@ set_output_delay {*}$fabric_edge -min 0           $ahb_outputs
 # Core reset
 # ----------------------------------------------------------------------------
 
-# The pin is asynchronous and reaches only first synchronizer stages, so it
-# has no budget. Its paths must still arrive within one core period. The
-# zero input delay only makes the synchronizer's data pin a timed endpoint,
-# since the maximum delay below replaces the clock's requirement.
+# The pin is asynchronous, so it has no budget, and its paths must still
+# arrive within one core period. The zero input delay only makes them timed
+# paths, since the maximum delay below replaces the clock's requirement.
+# They reach 183 endpoints: the synchronizer's first stage, and through the
+# test-mode bypass 182 synchronous resets, reset-driven outputs and
+# partition reset pins. Synthesis merges the bypass multiplexer into one
+# OA222 with a consensus term, (rst_pin_n | stage2_q), whose input stays
+# timed under the case analysis. With test_mode at 0 the cell gives
+# stage2_q exactly, so functional mode never takes that path. The
+# equivalence proof of the netlist against the RTL covers it. For those
+# endpoints the maximum delay bounds the path as the single-cycle check
+# would, and the hold check is false.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -110,7 +110,12 @@ set_output_delay {*}$fabric_edge -min 0           $ahb_outputs
 # ----------------------------------------------------------------------------
 
 # The chains never mix domains, so the functional crossings stay bounded
-# to one core period as in functional mode, without a hold check.
+# to one core period as in functional mode, without a hold check. Besides
+# the synchronizers' 27 endpoints, the bounds cover 1,299 scan-enable pins,
+# reached by the copy of the scan enable's input delay on the other
+# domain's clock. Each of those pins is timed for setup and hold against
+# its own domain's copy, so the other copy needs only the bound that every
+# path between the clocks must have.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]

@@ -25,27 +25,45 @@ Sylph-NBMS interface specification, and the use of the block in the SoC is descr
 Sylph-NBMS integration notes.
 
 The design has three sign-off levels. Each level is a module of the same name, and the two
-partitions are hardened blocks instantiated without parameter overrides. The levels and their
-planned sizes are listed below.
+partitions are hardened blocks instantiated without parameter overrides. The levels are listed
+below with the first size estimate and the measured sizes of the clean sign-off run R09. Routed
+cells leave out taps and fill and include the macros.
 
-+----------------+---------------+----------------------------------------------+--------+---------+
-| Level          | Instances     | Contents                                     | Signal | Planned |
-|                |               |                                              | layers | cells   |
-+================+===============+==============================================+========+=========+
-| ``nbms_slice`` | ``u_slice_0`` | merge lanes, two 256x128 SRAMs of D, four    | M1 to  | 20,000  |
-|                | to            | 256x64 SRAMs of E, D gathering               | M5     |         |
-|                | ``u_slice_3`` |                                              |        |         |
-+----------------+---------------+----------------------------------------------+--------+---------+
-| ``nbms_xbar``  | ``u_xbar``    | batch queue, lane issue logic, GF(32)        | M1 to  | 20,000  |
-|                |               | multipliers in both directions, error checks | M6     |         |
-+----------------+---------------+----------------------------------------------+--------+---------+
-| ``nbms_top``   | top           | detector converter, sweep sequencer,         | M1 to  | 12,000  |
-|                |               | AHB-Lite registers, clock-domain crossing,   | M7     |         |
-|                |               | reset synchronizer, port buffers, clock root |        |         |
-+----------------+---------------+----------------------------------------------+--------+---------+
++----------------+---------------+---------------------------------------+--------+----------+-------------+--------+
+| Level          | Instances     | Contents                              | Signal | First    | Synthesized | Routed |
+|                |               |                                       | layers | estimate | (R09)       | (R09)  |
++================+===============+=======================================+========+==========+=============+========+
+| ``nbms_slice`` | ``u_slice_0`` | merge lanes, two 256x128 SRAMs of D,  | M1 to  | 20,000   | 7,033       | 8,954  |
+|                | to            | four 256x64 SRAMs of E, D gathering   | M5     |          |             |        |
+|                | ``u_slice_3`` |                                       |        |          |             |        |
++----------------+---------------+---------------------------------------+--------+----------+-------------+--------+
+| ``nbms_xbar``  | ``u_xbar``    | batch queue, lane issue logic, GF(32) | M1 to  | 20,000   | 16,063      | 23,856 |
+|                |               | multipliers in both directions, error | M6     |          |             |        |
+|                |               | checks                                |        |          |             |        |
++----------------+---------------+---------------------------------------+--------+----------+-------------+--------+
+| ``nbms_top``   | top           | detector converter, sweep sequencer,  | M1 to  | 12,000   | 3,806       | 11,784 |
+|                |               | AHB-Lite registers, clock-domain      | M7     |          |             |        |
+|                |               | crossing, reset synchronizer, port    |        |          |             |        |
+|                |               | buffers, clock root                   |        |          |             |        |
++----------------+---------------+---------------------------------------+--------+----------+-------------+--------+
 
-The block holds about 112,000 cells as placed, with eight 256x128 and sixteen 256x64 SRAMs. M8 and
-M9 carry power only.
+The block holds 71,427 standard cells as routed, with eight 256x128 and sixteen 256x64 SRAMs, and
+11,696 tap cells. The first estimate was 112,000 cells as placed. M8 and M9 carry power only. The
+top's routed count includes its five partition instances and about 8,000 cells that layout adds to
+it. By instance name in the routed database of R09 they are 3,552 slew and 121 wire-length
+repeaters, 2,038 hold buffers, 1,030 timing repair buffers and 1,024 port buffers.
+
+The first estimate gave each level a round figure before the merge and the SRAM interface were
+designed. The slice came out at 7,033 cells synthesized, under half of it, because its storage is
+in the SRAMs and its logic is narrow. The symbols have 5 bits and a truncated vector holds four
+entries, so a merge of two vectors is about 1,060 cells of combinational logic (a sum of 525, a rank
+of 310 and a selection of 225). A hierarchical synthesis of the slice, run for this breakdown only,
+gives each merge lane 2,536 cells, 544 of them flops, and the slice's own logic 2,427 cells, 882 of
+them flops. Of those flops, 581 form the SRAM interface (write data, addresses and enables of the D
+and E macros, and the clear sweep) and 258 the D gather with its converter port. The rest of the
+slice's own logic is the multiplexers in front of these registers. The flat synthesis of sign-off
+shares logic between the lanes and the slice and ends 7% smaller. No logic was added to reach the
+estimate, and none was removed.
 
 The number of merge lanes in a slice is ``LANES`` in ``nbms_pkg``. It is 2 as planned, and 1 is the
 accepted fallback if the first synthesis shows the slice too large. A lane serves reads as well as
@@ -181,6 +199,78 @@ shift  1            1              scan shift at 100 MHz on both clocks
 With ``test_mode`` at 1 the reset synchronizer passes the pin straight through, so the tester
 controls the core reset.
 
+5.1 Timing exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' constraints have no path exceptions, and sign-off's two exceptions for each of them
+are the case analyses that hold ``scan_en`` and ``scan_in`` at 0 in functional mode. The top's
+functional SDC holds six path exceptions and its shift SDC four. With the four case analyses of
+``test_mode``, ``scan_en`` and ``scan_in``, sign-off counts 14 exceptions, and 3,072 excepted
+endpoints, which is the sum over the ten path exceptions of the endpoints that each covers (R10).
+The table lists them.
+
+=====  ===============================================  ===========  ==========================
+Mode   Exception                                        Endpoints    Reason
+=====  ===============================================  ===========  ==========================
+func   ``set_max_delay`` from ``core_rst_n``            183          asynchronous pin, bounded
+                                                                     to one core period
+func   ``set_false_path -hold`` from ``core_rst_n``     183          asynchronous pin
+func   ``set_max_delay`` core to fabric                 9            status synchronizers
+func   ``set_max_delay`` fabric to core                 18           command synchronizers
+func   ``set_false_path -hold`` core to fabric          9            status synchronizers
+func   ``set_false_path -hold`` fabric to core          18           command synchronizers
+shift  ``set_max_delay`` core to fabric                 104          9 synchronizers, 95
+                                                                     scan-enable pins
+shift  ``set_max_delay`` fabric to core                 1,222        18 synchronizers, 1,204
+                                                                     scan-enable pins
+shift  ``set_false_path -hold`` core to fabric          104          as above
+shift  ``set_false_path -hold`` fabric to core          1,222        as above
+=====  ===============================================  ===========  ==========================
+
+Of the reset's 183 endpoints, one is the synchronizer's first stage, for which the exceptions are
+written. The other 182 are the synchronous resets of the top's core registers, the reset-driven
+decoder outputs and the partitions' ``rst_n`` pins, reached through the test-mode bypass of the
+synchronizer. Synthesis merges the bypass multiplexer into one OA222 cell whose function is
+(``test_mode`` | ``rst_pin_n``) & (NOT ``test_mode`` | ``stage2_q``) & (``rst_pin_n`` |
+``stage2_q``). Case analysis holds ``test_mode`` at 0 in functional mode, but the third term keeps
+the pin's input timed. With ``test_mode`` at 0 the cell gives ``stage2_q`` exactly, so functional
+mode never takes the path, and the equivalence proof of the netlist against the RTL, where the
+bypass is ``test_mode ? rst_pin_n : stage2_q``, covers the cell. On these endpoints the maximum
+delay bounds the path as the single-cycle check would, and the false hold check removes a check of
+a path that can't occur. In shift mode the pin reaches the same 182 endpoints for real and is timed
+without an exception.
+
+In shift mode the scan enable has an input delay on each clock, so that each domain's flops are
+timed against their own clock. The copy on the other domain's clock reaches the 1,299 scan-enable
+pins of that domain, and these paths fall under the clock-crossing exceptions. Each of these pins
+is also timed for setup and hold by its own domain's copy, so the other copy needs only the bound
+that sign-off asks of every path between the clocks. An attempt to narrow the crossing exceptions
+to the two domains' registers left these paths without a bound, which sign-off's constrained check
+failed, so the exceptions name the clocks.
+
+5.2 Decoder input hold allowance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar's constraints give its decoder inputs a minimum input delay of -20 ps, so that the
+crossbar pads these inputs for hold itself and the top needs no hold buffers in the strip. The
+measured clock arrivals at the fast corner in the routed databases of R09 show why. The top launches
+the decoder inputs from its reference register for port budgets, which its tree clocks 219.3 ps
+after the clock root. Its tree reaches the crossbar's clock pin at 131.8 ps, and the crossbar's own
+tree takes 112.8 ps more to the batch queue's registers, which capture the inputs behind their clock
+gates, so they are clocked at 244.6 ps. The data therefore leaves 25.3 ps before the capturing edge,
+less about 10 ps of port buffer. Timed alone, the crossbar counts its inputs from its own reference
+register, which its tree clocks 19.7 ps before the batch queue's registers. Without an allowance,
+the top would be left with about 2 ps of hold slack on these inputs, less than the 6 ps by which
+flat timing can read a block's hold worse than the block's own run. With the allowance the top's
+worst decoder-input hold slack is 22.4 ps at the fast corner.
+
+The allowance costs the crossbar 1,019 hold buffers on its decoder inputs, 2,138 against 1,119, and
+1,226 of its 5,183 hold buffers in all. These counts compare the routed crossbar of R09 with a layout
+of the crossbar with the allowance at 0 ps, run for this comparison only. The same buffers take
+183 ps of the crossbar's worst setup path at 943.40 ps (R10). By these arrivals an allowance
+of about -10 ps would keep the 6 ps margin at the top, which is an estimate that no run has checked.
+The allowance stays at -20 ps, since the layouts are frozen.
+
 -----------------------
 6 Scan and clock gating
 -----------------------
@@ -203,10 +293,11 @@ at the slow one (section 11.6).
 7.1 Outline
 ~~~~~~~~~~~
 
-The outline is an L, a rectangle of about 380 x 232 um with its northeast corner notched out by a
-third of the width (126.7 um) and 40% of the height (92.8 um). The soft detector sits in the notch,
-beside the analog front end. The sizes in this section rest on the cell-area estimates of section
-11, are derived again from the first synthesis, and are fixed at RTL freeze.
+The outline is an L, a rectangle of 303.264 x 196.200 um with its northeast corner notched out by a
+third of the width (101.088 um) and 40% of the height (78.480 um). The soft detector sits in the
+notch, beside the analog front end. The outline was first sized from the cell-area estimates and
+then from the first synthesis, as section 11 derives it, and is frozen as section 12.1 states. The
+floorplan scripts hold the frozen die and core boxes, the notch and the partition places as numbers.
 
 7.2 Partitions
 ~~~~~~~~~~~~~~
@@ -216,25 +307,25 @@ The partitions stand in two rows with the bus spine between them. They are liste
 +--------+-------------------------+--------------+---------------------------+--------------------+
 | Row    | Partition or region     | Size (um)    | Orientation               | Port edge          |
 +========+=========================+==============+===========================+====================+
-| north  | ``u_slice_0``, above    | 111 x 105    | mirrored about the x axis | south              |
+| north  | ``u_slice_0``, above    | 93.3 x 90.7  | mirrored about the x axis | south              |
 |        | ``u_xbar``              |              |                           |                    |
 +--------+-------------------------+--------------+---------------------------+--------------------+
-| north  | ``u_slice_1``           | 111 x 105    | mirrored about the x axis | south              |
+| north  | ``u_slice_1``           | 93.3 x 90.7  | mirrored about the x axis | south              |
 +--------+-------------------------+--------------+---------------------------+--------------------+
 | middle | bus spine               | 12 high      | none                      | none               |
 +--------+-------------------------+--------------+---------------------------+--------------------+
-| south  | west buffer strip (top  | about 6 wide | none                      | none               |
+| south  | west buffer strip (top  | 6.3 wide     | none                      | none               |
 |        | rows)                   |              |                           |                    |
 +--------+-------------------------+--------------+---------------------------+--------------------+
-| south  | ``u_xbar``              | 54 x 98      | as drawn                  | west (decoder),    |
+| south  | ``u_xbar``              | 75.6 x 90.7  | as drawn                  | west (decoder),    |
 |        |                         |              |                           | north (all others) |
 +--------+-------------------------+--------------+---------------------------+--------------------+
-| south  | ``u_slice_2``           | 111 x 105    | as drawn                  | north              |
+| south  | ``u_slice_2``           | 93.3 x 90.7  | as drawn                  | north              |
 +--------+-------------------------+--------------+---------------------------+--------------------+
-| south  | ``u_slice_3``           | 111 x 105    | as drawn                  | north              |
+| south  | ``u_slice_3``           | 93.3 x 90.7  | as drawn                  | north              |
 +--------+-------------------------+--------------+---------------------------+--------------------+
-| south  | top logic region, under | about 74     | none                      | none               |
-|        | the notch               | wide         |                           |                    |
+| south  | top logic region, under | 27.2 wide    | none                      | none               |
+|        | the notch               |              |                           |                    |
 +--------+-------------------------+--------------+---------------------------+--------------------+
 
 Every slice faces its port edge to the spine. The spine carries the lane buses from the crossbar in
@@ -256,7 +347,7 @@ between the two sides of a pair. The macros have all their pins on one edge, on 
 faces its pins to its lane. From west to east a slice holds ``u_d_ram_0``, lane 0, the stacked
 ``u_e_ram_0_0`` and ``u_e_ram_0_1``, then ``u_d_ram_1``, lane 1, and the stacked ``u_e_ram_1_0`` and
 ``u_e_ram_1_1``. The E stack of lane 0 stands back to back with ``u_d_ram_1``. All macros sit flush
-with the core edge opposite the port edge, and a strip about 21 um deep along the port edge holds
+with the core edge opposite the port edge, and a strip 5.64 um deep along the port edge holds
 the boundary registers and the logic that the lanes share.
 
 7.4 Layers
@@ -353,14 +444,16 @@ errors and command_status. The protocol models run with ``make model``, outside 
 11.1 Partition outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Cell area grows by about 15% from the placed scan netlist to the routed database, with taps, the
-clock tree, and hold and repair buffers, and the utilization targets are measured on the routed
-database. Utilization is standard-cell area over the core area less the macros' area. The outlines
-are therefore sized for the estimated cell area plus 15%, as the table shows (all estimates).
+Utilization is standard-cell area over the core area less the macros' area, and its targets are
+measured on the routed database. Each register grows by 0.0729 um2 when it becomes a scan flop,
+and cell area then grows further up to the routed database, with taps, the clock tree, and hold
+and repair buffers. The outlines were first sized from estimated cell areas with 15% growth, as
+the table shows.
 
 +----------------+-----------+--------------+--------------+----------------+-------------+--------+
 | Partition      | Cell area | After growth | Outline (um) | Area less      | Utilization | Target |
-|                |           |              |              | macros         |             |        |
+|                | (first    |              |              | macros         |             |        |
+|                | estimate) |              |              |                |             |        |
 +================+===========+==============+==============+================+=============+========+
 | ``nbms_slice`` | 2,800 um2 | 3,220 um2    | 111 x 105    | 11,655 - 5,618 | 53.3%       | 54%    |
 |                |           |              |              | = 6,037 um2    |             |        |
@@ -368,25 +461,48 @@ are therefore sized for the estimated cell area plus 15%, as the table shows (al
 | ``nbms_xbar``  | 2,400 um2 | 2,760 um2    | 54 x 98      | 5,292 um2      | 52.2%       | 52%    |
 +----------------+-----------+--------------+--------------+----------------+-------------+--------+
 
-The first routed crossbar grew 20% from its scan netlist, most of it in hold buffers, and reached
-53.0%. Its outline now allows 21%, which gives 51.8% on the routed database (R08). The slice grew
-16.7% and reached 54.2%, and its outline now allows 17%, which gives 52.7% (R09).
+The outlines were then sized again from the first synthesis (R01) with the growth measured on the
+routed databases. The first routed crossbar grew 20% from its scan netlist, most of it in hold
+buffers, and reached 53.0% with 15% allowed, so its outline allows 21% (R08). The slice grew 16.7%
+and reached 54.2%, so its outline allows 17% (R09). The table below gives the frozen outlines and
+the routed utilization of R09.
 
-The slice's SRAM area is 2 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 um2. Its height is the 84 um of a D
-macro or of a stacked E pair plus the 21 um strip along the port edge. Its width is four macro
-columns of 16.72 um, 66.9 um in all, and two lane channels of about 22 um.
++----------------+-------------+-----------+--------+-------------+------------------+--------+------------+
+| Partition      | Synthesized | Scan      | Growth | Core needed | Core (um)        | Die    | Routed     |
+|                | cell area   | registers |        | less macros |                  | (um)   | utiliz.    |
++================+=============+===========+========+=============+==================+========+============+
+| ``nbms_slice`` | 1,051.5 um2 | 1,970     | 17%    | 2,589 um2   | 92.232 x 89.640  | 93.312 | 52.7%      |
+|                |             |           |        |             |                  | x      | (target    |
+|                |             |           |        |             |                  | 90.720 | 54%)       |
++----------------+-------------+-----------+--------+-------------+------------------+--------+------------+
+| ``nbms_xbar``  | 2,557.2 um2 | 4,229     | 21%    | 6,668 um2   | 74.520 x 89.640  | 75.600 | 51.8%      |
+|                |             |           |        |             |                  | x      | (target    |
+|                |             |           |        |             |                  | 90.720 | 52%)       |
++----------------+-------------+-----------+--------+-------------+------------------+--------+------------+
+
+The core needed less macros is (cell area + registers x 0.0729 um2) x growth / target. The slice's
+SRAMs take 2 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 um2, so its core needs 8,207 um2. Its height is
+the 84 um of a D macro or of a stacked E pair plus a 5.4 um port strip, which gives a width of
+91.81 um. Once snapped, the core is 92.232 um wide and leaves two lane channels of 12.68 um. The crossbar takes the slices' die height, so
+that the south row leaves no channel, and its width follows from its area. Each die adds a 0.54 um
+margin on every side and is rounded up to 0.432 um in x and 2.16 um in y, so that a mirrored copy
+at the top keeps its pins and straps on the top's tracks. The floorplan's targets check fails a
+placement that leaves no room for the allowed growth.
 
 11.2 Top outline
 ~~~~~~~~~~~~~~~~
 
-The north row holds two slices and a 12 um channel, 234 um, and starts east of the 6 um strip, so it
-needs 240 um west of the notch. The notch starts at two thirds of the width, so the width must be at
-least 360 um, and 380 um leaves 13 um of top rows between ``u_slice_1`` and the notch. The south row
-holds the strip, the crossbar, two slices and two channels, 306 um, which leaves about 74 um for the
-top logic region under the notch. The two rows and the spine are 222 um high, and 232 um leaves
-10 um for the core margin and top rows along the north and south edges. The L covers
-88,160 - 11,755 = 76,405 um2, of which the partitions take 51,912 um2. The top's 12,000 cells need
-much less than the remainder, so the outline is set by the partitions and the notch.
+The first estimate gave a top of about 380 x 232 um for slices of 111 x 105 um. With the frozen
+partitions, the north row starts east of the decoder buffer strip at x = 7.344 um, on the
+partitions' 0.432 um track grid, and holds two slices and a 2.16 um gap, so it ends at 196.128 um.
+The 6.048 um channel to the notch, which holds the detector output buffers, brings it to
+202.176 um. The notch starts at two thirds of the width, so the width is 303.264 um. The south row
+holds the crossbar and two slices with 2.16 um gaps and ends at 273.888 um, which leaves the top
+logic region 27.216 um wide under the notch, past a last gap. The two rows and the 12 um spine are
+193.440 um high, and with the margins of 1.152 um at the south and 1.608 um at the north the die is
+196.200 um high. The notch takes 40% of the height, 78.480 um, from y = 117.720 um. The L covers
+59,500.4 - 7,933.4 = 51,567.0 um2, of which the partitions take 40,719.5 um2. The top's own cells
+take 1,416 um2 (R09), so the outline is set by the partitions and the notch.
 
 11.3 Throughput
 ~~~~~~~~~~~~~~~
@@ -470,7 +586,7 @@ same 100 ps to the read data path out of the macros. The SRAM has a typical-only
 A cell inside a partition sees the drop in the top's mesh down to the partition's straps plus the
 drop in the grid of the partition, so the two shares must add up to the limit of 3% per rail. The
 top carries the current of the whole block from the bumps over M9 and M8 and down the via stacks,
-while a partition spreads only its own current over straps at most about 111 um long. The split is
+while a partition spreads only its own current over straps at most about 93 um long. The split is
 therefore 2.0% for the top and 1.0% inside each partition. The drop runs use the workload's
 activity, with each SRAM counted at no less than 3.0 mW.
 
@@ -495,10 +611,8 @@ Measured figures are in the run records under ``runs/``.
 
 The RTL was frozen at commit 80d9ee5, after the first routed databases and sign-off runs of every
 level (R03 to R05). A second reading of the plan then changed the core reset synchronizer (DR-14,
-commit 1235825), which is the only RTL change since, and is in every later figure. The outlines at
-freeze are listed below, as laid out in those runs. The outlines were later widened to 75.600 x
-90.720 um for the crossbar (R08), and to 93.312 x 90.720 um for the slice and 303.264 x 196.200 um
-for the top (R09).
+commit 1235825), which is the only RTL change since, and is in every later figure. The outlines were
+set at RTL freeze and are listed below, as laid out in those runs.
 
 ==========  ===================  ===============  ===============  =====================
 Level       Die (um)             Die area (um2)   Core area (um2)  Endpoints under 37 ps
@@ -512,3 +626,20 @@ The last column counts routed endpoints with less than 36.99 ps of setup slack a
 corner, in flat timing with extracted parasitics, against 3% of each level's instances (R06).
 The top's die is the bounding rectangle of the L, with the notch of 100.224 x 78.480 um blocked
 on every layer.
+
+The outlines were widened twice after freeze, each time because a routed partition grew more than
+its outline allowed, and the top followed both times. The crossbar was widened by 3.456 um to
+75.600 um when its first routed database reached 53.0% against 52% (R08). The slice was widened
+once by 0.864 um to 93.312 um, at commit ab6eeef, after it reached 54.2% against 54% in the clean
+sign-off run R09, and the top became 303.264 x 196.200 um. The outlines are fixed from commit
+ab6eeef on. Their die and core boxes, and the top's notch and partition places, are stated as
+numbers in each level's layout settings, so that a new synthesis can't move them, and the
+sign-off limits hold each level's die area to the outline of record within 0.1 um2.
+
+==========  ===================  ===============  ===============  ==================================
+Level       Die (um)             Die area (um2)   Core area (um2)  Core box (um)
+==========  ===================  ===============  ===============  ==================================
+nbms_slice  93.312 x 90.720      8,465.26         8,267.68         0.540 0.540 92.772 90.180
+nbms_xbar   75.600 x 90.720      6,858.43         6,679.97         0.540 0.540 75.060 90.180
+nbms_top    303.264 x 196.200    59,500.4         59,445.8         the L, 0.54 um off the notch
+==========  ===================  ===============  ===============  ==================================
