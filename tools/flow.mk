@@ -212,3 +212,27 @@ sim-rtl: FORCE
 	   if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
 	     echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; failed=1; fi; \
 	 done < build/sim/runs.txt; exit $$failed
+
+# The same runs at one merge lane a slice, the accepted fallback size.
+# LANES is a package constant, so the runs read a copy of the package.
+sim-lanes1: FORCE
+	@test -f $(BENCH_JSON) || { echo "sim: $(BENCH_JSON) does not exist yet" >&2; exit 1; }
+	@mkdir -p build/sim_lanes1
+	@sed 's/^\( *localparam int LANES *= *\)2;/\11;/' rtl/nbms_pkg.sv > build/sim_lanes1/nbms_pkg.sv
+	@grep -q 'localparam int LANES *= *1;' build/sim_lanes1/nbms_pkg.sv \
+	   || { echo "sim: LANES not found at 2 in rtl/nbms_pkg.sv" >&2; exit 1; }
+	@python3 -c "$$bench_reader" $(BENCH_JSON) files $(SIM_MODELS) \
+	   | sed 's|^rtl/nbms_pkg.sv$$|build/sim_lanes1/nbms_pkg.sv|' > build/sim_lanes1/files.f
+	@grep -qx 'build/sim_lanes1/nbms_pkg.sv' build/sim_lanes1/files.f \
+	   || { echo "sim: the bench reads no rtl/nbms_pkg.sv" >&2; exit 1; }
+	@python3 -c "$$bench_reader" $(BENCH_JSON) runs > build/sim_lanes1/runs.txt
+	@top=$$(python3 -c "$$bench_reader" $(BENCH_JSON) top); \
+	 period=$$(python3 -c "$$bench_reader" $(BENCH_JSON) period); \
+	 failed=0; number=0; \
+	 while IFS= read -r plusargs; do \
+	   number=$$((number + 1)); log=build/sim_lanes1/run_$$number.log; \
+	   $(SIMULATOR) sim -f build/sim_lanes1/files.f --top $$top --seed 1 --threads 1 --build-threads $(THREADS) \
+	     $$plusargs +period_ns=$$period > $$log 2>&1; status=$$?; \
+	   if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	     echo "pass  LANES=1 $$plusargs"; else echo "FAIL  LANES=1 $$plusargs ($$log)"; failed=1; fi; \
+	 done < build/sim_lanes1/runs.txt; exit $$failed
