@@ -39,7 +39,7 @@ SIGNOFF_SCRIPTS ?=
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-summary equiv sim model early ci signoff views clean \
         $(LEVELS:=.synth) $(LEVELS:=.equiv) $(LEVELS:=.early) $(LEVELS:=.signoff) \
-        ci-checks ci-place ci-equiv ci-early ci-floorplan bumps bumps-check
+        ci-checks ci-lanes1 ci-place ci-equiv ci-early ci-floorplan bumps bumps-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -60,7 +60,7 @@ equiv: $(foreach level,$(LEVEL),build/$(level)/eq/verdict)
 
 $(LEVELS:=.equiv): %.equiv: build/%/eq/verdict
 
-sim: sim-rtl
+sim: sim-rtl sim-lanes1
 
 ifeq ($(wildcard formal/model.mk),)
 model:
@@ -88,7 +88,7 @@ CI_CHECKS    ?= lock,design,bench
 CI_PLACE     ?=
 CI_FLOORPLAN ?=
 
-ci: ci-checks ci-place ci-equiv ci-early ci-floorplan
+ci: ci-checks ci-lanes1 ci-place ci-equiv ci-early ci-floorplan
 
 # CI places the main partition only; the other levels are held to their
 # constraints on their synthesized netlists
@@ -98,6 +98,9 @@ ci-early: ci-place
 	   $(MAKE) --no-print-directory build/$$level/1_synth.v || exit 1; \
 	   signoff run signoff/$$level.toml --early build/$$level/1_synth.v || exit 1; \
 	 done
+
+# The design bench at one merge lane a slice, the fallback size
+ci-lanes1: sim-lanes1
 
 # Mutants and coverage (from RTL freeze on) are judged over every module
 # at the top; the partitions' own draws run in their full sign-off

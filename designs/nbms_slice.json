@@ -59,7 +59,8 @@
       "+test=ahb_reset",
       "+test=command_reset",
       "+test=registers",
-      "+test=errors"
+      "+test=errors",
+      "+test=command_status"
     ]
   },
   "spec": "doc/interface.rst",

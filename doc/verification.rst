@@ -41,37 +41,114 @@ Run                               Purpose
 ``+test=registers``               every register, reset values, ERROR responses and the interrupt
 ``+test=errors``                  zero coefficient and address at or beyond N on writes and reads
 ``+test=command_status``          STATUS read right after each command and polled back to back to the
-                                  end of the phase, at N = 2, 16 and 8,192 (DR-16); every detector
+                                  end of the phase, at N = 2, 16, 20 and 8,192 (DR-16); every detector
                                   output beat of the first pass after CLEAR compared with explicit
-                                  zeros (DR-15); commands written while a pass runs or a command is
-                                  pending
+                                  zeros (DR-15), including the CLEAR after a pass of 20 symbols;
+                                  passes of 2 and 16 symbols held by ``det_out_ready`` with STATUS
+                                  polled through the hold and after the release; commands written
+                                  while a pass runs or a command is pending
 ================================  =====================================================================
+
+The same eleven runs are the bench of all three configurations.
+
+1.1 Issue order and ready
+-------------------------
+
+Every run also checks the issue order and the ready rule at the decoder ports. An issue model takes
+each accepted batch and issues its requests in the order and under the bank and hazard rules of the
+Sylph-NBMS interface specification, section 9.2. A write with an interface error never issues and a
+read with one keeps its place, as the design handles them, since the specification leaves that
+timing open. Each read response must come exactly eight edges after the edge at which the model
+issued the read, which ties the model to the ports.
+
+From the model's batch count before each edge, the ready seen in the cycle before it and whether the
+head batch left the queue at it, the bench derives ready for the next cycle by the rule of section
+9.1 and compares it with ``dec_wr_ready`` at every edge. The DECODE command and STOP act at edges
+that the ports do not show. The check therefore starts at the first rise of ready after DECODE, and
+once STOP has been written, the first fall that the rule does not ask for is taken as STOP closing
+the ports, after which ready must stay low. A core reset ends the check until ready rises again. No
+signal inside the design is read.
+
+1.2 Held detector pass
+----------------------
+
+The ``command_status`` run holds ``det_out_ready`` low through passes of 2 and 16 symbols and reads
+STATUS 40 times back to back. Once CMD_PENDING has read 0, every read must show DETECT alone, and all
+input beats must have been taken. After the release, every read whose address phase comes before the
+last output beat must still show DETECT, and the first read that shows IDLE must come after it.
 
 2 Coverage and mutants
 ======================
 
-Sign-off's coverage and mutant checks run the whole bench on the RTL. The figures below are from
-the run ``build/signoff`` made of the top configuration with ``--only mutants,coverage`` at the
-commit that added this document. Coverage passed its three items, with one ``else`` arm of the
-sequencer left unreached (the drain of a DECODE phase that is already idle). Mutants passed, with
-three survivors out of the 50 drawn.
+Sign-off's coverage and mutant checks run the whole bench on the RTL. The figures below are from runs
+of the three configurations without their extra benches, with ``--only bench,coverage,mutants``, so
+only the design bench counts, as at a release. Coverage passed at every level.
 
-The three survivors were read against the RTL, and no test at the top's ports can tell them from
-the design, for the reasons below. They stay listed, and the draw is unchanged.
+The mutant results of the design bench alone are listed below.
 
-===================================================  ==========================================================
-Survivor                                             Reason no top-level test reaches it
-===================================================  ==========================================================
-``nbms_conv_margin``: bit 0 of ``other[1]`` stuck    The compare differs only when entries 1 and 3 have the
-at 0 in ``other[1] < other[3]``                      same odd magnitude, and either entry then gives the same
-                                                     minimum, so the LLR is unchanged.
-``nbms_conv``: ``start`` stuck at 0 where it clears  ``start`` comes only in IDLE, when ``busy_q`` is already
-``done_q``                                           0, so ``done_q`` is 0 with or without the clear.
-``nbms_slice``: ``gather_hit[1]`` inverted where     The converter writes D in ascending address order, so the
-the D gather word address loads                      two memory groups of a slice always gather the same word
-                                                     at once. The slice bench, which writes D out of order,
-                                                     catches it in the slice's own draw.
-===================================================  ==========================================================
+===============  =========================  ======================  =================
+Configuration    All modules caught         Control logic caught    Survivors
+===============  =========================  ======================  =================
+``nbms_slice``   30 of 30, 1 equivalent     19 of 20                106
+``nbms_xbar``    28 of 30                   20 of 20                0, 25
+``nbms_top``     30 of 30, 2 equivalent     18 of 20                93, 106
+===============  =========================  ======================  =================
+
+Top mutant 1 was proved equivalent in this run. In the earlier run its proof did not finish in
+time and it was counted as a survivor, so its reason is kept below.
+
+Slice mutant 31 holds ``conv_e_valid`` at 1 where the converter's E read selects a bank, so the
+CLEAR skips bank 0 of memory group 1 whenever the converter's E address was left on it. A pass of 20
+symbols leaves it there, and the CLEAR after such a pass in the ``command_status`` run now catches
+the mutant through the zero check of the next pass.
+
+The remaining survivors were read against the RTL, and no input sequence at the top's ports within
+the specification makes them visible at its outputs, for the reasons below. They stay listed, and
+the draw is unchanged.
+
++------------------------------------------+------------------------------------------------------------+
+| Survivor                                 | Reason no top-level test reaches it                        |
++==========================================+============================================================+
+| slice 106, ``nbms_slice`` line 393:      | The E write data register then loads on every cycle        |
+| ``clear_q`` inverted where the E write   | outside CLEAR and holds during it, so it differs only if a |
+| data loads                               | write-back hit the bank at the edge just before            |
+|                                          | ``clear_q`` rises. ``clear_q`` rises two edges after the   |
+|                                          | sequencer starts CLEAR, which it does only in IDLE. DECODE |
+|                                          | ends only after ``sts_idle``, which stays low for seven    |
+|                                          | edges after the last lane operation, and a drain of eight  |
+|                                          | cycles, and a core reset clears the write-back pipeline.   |
+|                                          | The register therefore holds 0 at the first clear write    |
+|                                          | either way.                                                |
++------------------------------------------+------------------------------------------------------------+
+| xbar 0, ``nbms_xbar_lane`` line 99: bit  | The bit is ``la[0]``, which is ``a[2]`` and constant       |
+| 0 of one address in the pick tree of     | within a lane at two lanes. It reaches only                |
+| lane 5 inverted                          | ``lane_addr[0]``, since the hazard and bank compares use   |
+|                                          | ``la[10:1]``, and at two lanes no slice reads that bit.    |
+|                                          | The crossbar bench sees it on ``lane_addr``.               |
++------------------------------------------+------------------------------------------------------------+
+| xbar 25, ``nbms_xbar_lane`` line 174:    | ``lane_valid`` of lane 6 is then not cleared at the first  |
+| reset of ``lane_valid`` lost in lane 6   | reset edge and may carry one last issue for a cycle. The   |
+|                                          | slices register the same synchronized reset at the same    |
+|                                          | edge, so that issue reaches a lane that is still in reset  |
+|                                          | and is dropped. Only a synchronized reset of a single      |
+|                                          | cycle would let it through, and section 12.1 of the        |
+|                                          | interface specification asks for at least eight cycles.    |
++------------------------------------------+------------------------------------------------------------+
+| top 1, ``nbms_conv_margin`` line 43: bit | The compare differs only when entries 1 and 3 have the     |
+| 0 of ``other[j][1]`` stuck at 0 in       | same odd magnitude, and either entry then gives the same   |
+| ``other[j][1] < other[j][3]``            | minimum, so the LLR is unchanged. The mutant is            |
+|                                          | equivalent.                                                |
++------------------------------------------+------------------------------------------------------------+
+| top 93, ``nbms_conv`` line 522:          | ``start`` comes only in IDLE, when ``busy_q`` is already   |
+| ``start`` stuck at 0 where it clears     | 0, so ``done_q`` is 0 with or without the clear.           |
+| ``done_q``                               |                                                            |
++------------------------------------------+------------------------------------------------------------+
+| top 106, ``nbms_slice`` line 293:        | The converter writes D in ascending address order from 0   |
+| ``gather_hit[1]`` of ``u_slice_0``       | in every pass, so the word register of group 1 holds the   |
+| inverted where the D gather word address | word of the preceding group 0 write, which is the same     |
+| loads                                    | word. The slice bench, which writes D out of order,        |
+|                                          | catches it in the slice's own draw.                        |
++------------------------------------------+------------------------------------------------------------+
 
 3 Slice bench
 =============
@@ -83,7 +160,7 @@ lane and converter response at its exact latency against the reference model, an
 in mid-traffic. Its seven runs are an extra bench of the slice configuration. In a run of the
 slice configuration with ``--only bench,mutants``, 30 of 30 mutants over all modules and 19 of 20
 in control logic were caught. The survivor inverts ``clear_q`` where the E write data loads, and
-no legal input found so far exposes it.
+section 2 gives the reason that no input reaches it.
 
 4 Crossbar bench
 ================
@@ -101,11 +178,11 @@ codeword lengths. In a run with ``--only bench,mutants`` it caught the two survi
 crossbar's draw (R04), 30 of 30 in all and 20 of 20 in control logic, and every check was seen
 failing on a scratch copy of the RTL with a seeded fault.
 
-Ready is checked within bounds: never high with four batches booked and never low with two or
-fewer queued. The exact one-edge-ahead rule of the interface specification, section 9.1, is not
-checked. The ``+strict_ready`` option checks an earlier reading of that section, in which ready
-stays high whenever the queue could take a batch; the design fails it, and it is not one of the
-configured runs.
+Ready is checked exactly at every edge against the rule of the interface specification, section
+9.1, from the model's batch count before the edge, the ready seen in the cycle before it, whether
+the model's head batch left the queue at it and ``ctl_decode``. The ``+strict_ready`` option checks
+an earlier reading of that section, in which ready stays high whenever the queue could take a
+batch. The design fails it, and it is not one of the configured runs.
 
 5 Protocol models
 =================
@@ -119,19 +196,23 @@ describes. Its counterexample traces are directed cases of the contention run.
 The following are not covered by the bench today.
 
 * The crossbar bench's catches count for the crossbar's mutant check but not at a release, where
-  only the design's own bench counts. That bench alone catches 28 of the crossbar's 30.
+  only the design's own bench counts. That bench alone catches 28 of the crossbar's 30, and
+  section 2 gives the reasons for the other two.
 * Two further draws of the crossbar's mutants (``--seed 2`` and ``3``) left survivors that no
   legal input was found to reach: the reset of ``older_write`` lost (its history only spans the
   last four edges, and no lane issues during a reset of eight cycles or more), and
   ``~|dec_rsp_valid`` stuck in ``sts_idle``, which ``sent_recently`` already covers.
-* The slice's own draw (R03) left one survivor: ``clear_q`` inverted where the E write data
-  loads (``nbms_slice``, line 393). No legal input found so far exposes it.
-* LANES = 1 is elaborated and synthesized only. Its behaviour was simulated in unit benches outside
-  the repository, not by this testbench.
+* The slice's own draw (R03) left one survivor, the ``clear_q`` inversion of section 2, which no
+  input reaches.
+* ``LANES`` is a constant of ``nbms_pkg``, which no parameter override reaches. ``make
+  sim-lanes1``, which CI runs, simulates the design bench's eleven runs with a copy of the package
+  in which ``LANES`` is 1, and all pass. At one lane the workload's sweeps take about 6,140 cycles
+  against a bound of 6,144, and the read latency has no bound, since ports p and p + 4 share a
+  lane. LANES = 1 has no layout and no sign-off run.
+* The issue model takes the design's handling of requests with interface errors, which the
+  specification leaves open, so a change there fails the response timing check although the
+  specification allows it.
 * Scan shift is checked by ``make scan-chains`` on netlists, not by the RTL bench.
-* In the ``command_status`` run, passes of 2 and 16 symbols with the detector always ready end
-  within the command's round trip, so a STATUS that hid the DETECT phase at those lengths passes
-  there. A scratch mutation of that kind was caught only by the poll at 8,192 symbols.
 * The edge rule for ready and valid is checked in RTL simulation, where the synchronizer never
   resolves late. A fall close to an edge, which closes the ports one edge later, is stated in the
   specification but not simulated.

@@ -46,15 +46,20 @@ module nbms_tb;
   localparam logic [1:0] HTRANS_BUSY   = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 
-  // Bench figures
+  // Bench figures. With one lane a slice, ports p and p + 4 share a lane,
+  // so the sweeps take twice as long and their reads queue, and only the
+  // sweep time has a bound.
   localparam int SWEEP_MESSAGES = 24576;
   localparam int SWEEP_ROUNDS   = SWEEP_MESSAGES / PORTS;
-  localparam int BOUND_EDGE     = 3072;
+  localparam int BOUND_EDGE     = 6144 / LANES;
   localparam int BOUND_LATENCY  = 12;
   localparam int BOUND_VISIBLE  = 9;
   localparam int BOUND_DETECTOR = 4096;
   localparam int DESIGN_LATENCY = 9;
   localparam int DESIGN_VISIBLE = 6;
+
+  // STATUS reads while a short pass is held
+  localparam int HOLD_READS = 40;
 
   // An idle cycle in a sweep costs its own cycle and at most two bank waits
   localparam int IDLE_COST = 5;
@@ -378,6 +383,51 @@ module nbms_tb;
   int traffic_write_percent  = 50;
   int traffic_hot_percent    = 0;
   int hot_symbols [$];
+
+  // Issue model of the batch queue and the crossbar lanes, driven by the
+  // handshakes, and the ready rule that it feeds
+  localparam int QUEUE_DEPTH    = 4;
+  localparam int WRITE_WINDOW   = 5;
+  localparam int BANK_WAIT      = 2;
+  localparam int ISSUE_TO_PORT  = 8;
+  localparam int HISTORY        = 16;
+
+  localparam int RULE_CLOSED  = 0;
+  localparam int RULE_OPEN    = 1;
+  localparam int RULE_STOPPED = 2;
+
+  typedef struct {
+    int batch;
+    bit write;
+    int addr;
+    int port;
+  } issue_t;
+
+  typedef struct {
+    int     id;
+    longint accepted;
+    int     remaining;
+  } batch_t;
+
+  issue_t lane_queue      [XBAR_LANES][$];
+  batch_t batch_queue     [$];
+  int     next_batch      = 0;
+  longint head_start      = 0;
+  longint last_complete   = -100;
+  longint bank_wait_until [XBAR_LANES];
+  bit     history_write   [XBAR_LANES][HISTORY];
+  int     history_addr    [XBAR_LANES][HISTORY];
+  longint read_due        [PORTS][$];
+
+  int  rule_state       = RULE_CLOSED;
+  bit  stop_written     = 0;
+  bit  rule_ready       = 0;
+  int  rule_count       = 0;
+  bit  rule_ready_then  = 0;
+  bit  rule_retire      = 0;
+  int  rule_edges       = 0;
+  int  rule_full_edges  = 0;
+  int  issue_checked    = 0;
 
   // Run
   string test_name;
@@ -892,6 +942,202 @@ module nbms_tb;
     endfunction
 
     // ==========================================================================
+    // Issue model and ready rule
+    // ==========================================================================
+
+    static function automatic void issue_clear();
+      batch_queue.delete();
+      for (int lane = 0; lane < XBAR_LANES; lane++) begin
+        lane_queue[lane].delete();
+        bank_wait_until[lane] = 0;
+        for (int slot = 0; slot < HISTORY; slot++)
+          history_write[lane][slot] = 1'b0;
+      end
+      for (int port = 0; port < PORTS; port++)
+        read_due[port].delete();
+      rule_ready = 1'b0;
+    endfunction
+
+    static function automatic int history_slot(input int back);
+      return int'((cycle + HISTORY - back) % HISTORY);
+    endfunction
+
+    // A write to the same E bank, a[3:0], issued five edges back
+    static function automatic bit bank_rule(input int lane, input int addr);
+      int slot;
+      slot = history_slot(WRITE_WINDOW);
+      return history_write[lane][slot] && (history_addr[lane][slot] % 16) == (addr % 16);
+    endfunction
+
+    // A write of the read's symbol, or of the write's E word, a[11:0],
+    // issued one to five edges back
+    static function automatic bit hazard_rule(input int lane, input int addr, input bit write);
+      int slot;
+      for (int back = 1; back <= WRITE_WINDOW; back++) begin
+        slot = history_slot(back);
+        if (history_write[lane][slot]) begin
+          if (write && (history_addr[lane][slot] % 4096) == (addr % 4096))
+            return 1'b1;
+          if (!write && history_addr[lane][slot] == addr)
+            return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Issue from the head batch at this edge; true when the head batch
+    // leaves the queue
+    static function automatic bit issue_step();
+      issue_t request;
+      int     slot;
+      bit     wrote [XBAR_LANES];
+      bit     head_live;
+
+      slot      = history_slot(0);
+      head_live = batch_queue.size() > 0 && head_start <= longint'(cycle);
+      for (int lane = 0; lane < XBAR_LANES; lane++) begin
+        wrote[lane] = 1'b0;
+        if (!head_live || lane_queue[lane].size() == 0 || lane_queue[lane][0].batch != batch_queue[0].id)
+          continue;
+        if (longint'(cycle) < bank_wait_until[lane])
+          continue;
+        request = lane_queue[lane][0];
+        if (bank_rule(lane, request.addr)) begin
+          bank_wait_until[lane] = longint'(cycle) + BANK_WAIT;
+          continue;
+        end
+        if (hazard_rule(lane, request.addr, request.write))
+          continue;
+        void'(lane_queue[lane].pop_front());
+        batch_queue[0].remaining--;
+        wrote[lane]               = request.write;
+        history_addr[lane][slot]  = request.addr;
+        if (!request.write)
+          read_due[request.port].push_back(longint'(cycle) + ISSUE_TO_PORT);
+      end
+      for (int lane = 0; lane < XBAR_LANES; lane++)
+        history_write[lane][slot] = wrote[lane];
+
+      if (!head_live || batch_queue[0].remaining != 0)
+        return 1'b0;
+      void'(batch_queue.pop_front());
+      last_complete = longint'(cycle);
+      if (batch_queue.size() > 0)
+        head_start = ((batch_queue[0].accepted > last_complete) ? batch_queue[0].accepted : last_complete) + 1;
+      return 1'b1;
+    endfunction
+
+    // The batch of this edge, writes in port order and then reads. A write
+    // with an interface error is dropped and never issues, and a read with
+    // one keeps its place, as the design handles them.
+    static function automatic void issue_accept();
+      issue_t request;
+      batch_t entry;
+      entry.id        = next_batch++;
+      entry.accepted  = longint'(cycle);
+      entry.remaining = 0;
+      request.batch   = entry.id;
+      for (int port = 0; port < PORTS; port++)
+        if (dec_wr_valid[port] && !is_interface_error(dec_wr_addr[port], dec_wr_coef[port])) begin
+          request.write = 1'b1;
+          request.addr  = int'(dec_wr_addr[port]);
+          request.port  = port;
+          lane_queue[request.addr % XBAR_LANES].push_back(request);
+          entry.remaining++;
+        end
+      for (int port = 0; port < PORTS; port++)
+        if (dec_rd_valid[port]) begin
+          request.write = 1'b0;
+          request.addr  = int'(dec_rd_addr[port]);
+          request.port  = port;
+          lane_queue[request.addr % XBAR_LANES].push_back(request);
+          entry.remaining++;
+        end
+      batch_queue.push_back(entry);
+      if (batch_queue.size() == 1)
+        head_start = ((entry.accepted > last_complete) ? entry.accepted : last_complete) + 1;
+    endfunction
+
+    // Ready against the rule of the interface specification, section 9.1,
+    // at every edge. Neither the DECODE command nor STOP shows at the ports,
+    // so the check starts at the first rise of ready, and once STOP has been
+    // written the first fall that the rule does not ask for is taken as STOP
+    // closing the ports.
+    static function automatic void rule_edge();
+      bit ready_now;
+      bit retire;
+      int count_before;
+
+      // The reset pin drops whatever the ports take until they close
+      if (core_rst_n !== 1'b1)
+        return;
+
+      ready_now = (dec_wr_ready[0] === 1'b1);
+      case (rule_state)
+        RULE_CLOSED:
+          if (ready_now)
+            rule_state = RULE_OPEN;
+        RULE_OPEN: begin
+          rule_edges++;
+          if (ready_now != rule_ready) begin
+            if (stop_written && rule_ready)
+              rule_state = RULE_STOPPED;
+            else
+              fail($sformatf("ready rule: decoder ready %b, the rule gives %b from %0d batches queued and ready %b at the edge before, head batch %s",
+                             ready_now, rule_ready, rule_count, rule_ready_then,
+                             pick(rule_retire, "leaving", "staying")));
+          end
+          if (!rule_ready)
+            rule_full_edges++;
+        end
+        default:
+          if (ready_now)
+            fail("decoder ready high after STOP closed the ports");
+      endcase
+
+      count_before = batch_queue.size();
+      retire       = issue_step();
+      if (ready_now && (|dec_wr_valid || |dec_rd_valid))
+        issue_accept();
+      rule_count      = count_before;
+      rule_ready_then = ready_now;
+      rule_retire     = retire;
+      rule_ready      = !(count_before + int'(ready_now) >= QUEUE_DEPTH && !retire);
+    endfunction
+
+    // A read issued at edge t is sampled at edge t + 8
+    static function automatic void rule_response(input int port);
+      longint due;
+      if (read_due[port].size() == 0) begin
+        if (rule_state != RULE_CLOSED)
+          fail($sformatf("port %0d: response with no read issued by the model", port));
+        return;
+      end
+      due = read_due[port].pop_front();
+      if (due != longint'(cycle))
+        fail($sformatf("port %0d: response at edge %0d, the issue order gives edge %0d", port, cycle, due));
+      else
+        issue_checked++;
+    endfunction
+
+    // Commands as the bus accepted them
+    static function automatic void rule_command(input logic [2:0] code);
+      if (code == 3'(CMD_DECODE)) begin
+        stop_written = 1'b0;
+        if (rule_state == RULE_STOPPED)
+          rule_state = RULE_CLOSED;
+      end else if (code == 3'(CMD_STOP)) begin
+        stop_written = 1'b1;
+      end
+    endfunction
+
+    static function automatic void rule_reset();
+      issue_clear();
+      rule_state   = RULE_CLOSED;
+      stop_written = 1'b0;
+    endfunction
+
+    // ==========================================================================
     // AHB-Lite master
     // ==========================================================================
 
@@ -962,6 +1208,9 @@ module nbms_tb;
       op = ahb_ops[index];
       ahb_result[index] = ahb_hrdata;
       ahb_error[index]  = (ahb_hresp === 1'b1);
+      if (op.write && !op.deselect && op.trans[1] && op.size == 3'd2 && op.addr == REG_COMMAND &&
+          ahb_hresp === 1'b0)
+        rule_command(op.wdata[2:0]);
 
       // Word writes to LENGTH and COMMAND take one wait state for the value
       // check; an ERROR then follows the wait, unless the address phase
@@ -1596,6 +1845,7 @@ module nbms_tb;
     static function automatic void core_reset_fell();
       ready_seen_at_fall = ready_seen;
       model_core_reset();
+      rule_reset();
       dec_closed     = 1'b1;
       det_closed     = 1'b1;
       reset_at_ports = 1'b1;
@@ -1713,7 +1963,7 @@ module nbms_tb;
         fail($sformatf("edge_write_cycles %0d over its bound %0d", edge_write, BOUND_EDGE));
       if (edge_read > BOUND_EDGE)
         fail($sformatf("edge_read_cycles %0d over its bound %0d", edge_read, BOUND_EDGE));
-      if (read_latency > BOUND_LATENCY)
+      if (LANES == 2 && read_latency > BOUND_LATENCY)
         fail($sformatf("read_latency_cycles %0d over its bound %0d", read_latency, BOUND_LATENCY));
       if (merge_visible > BOUND_VISIBLE)
         fail($sformatf("merge_visible_cycles %0d over its bound %0d", merge_visible, BOUND_VISIBLE));
@@ -2767,6 +3017,67 @@ module nbms_tb;
       wait_idle();
     endtask
 
+    // A short pass held by the detector output's ready, STATUS polled through
+    // the hold and after the release. The phase bits must show DETECT once
+    // CMD_PENDING has cleared and until the last output beat has been taken.
+    static task automatic held_detect_polled(input int length);
+      logic [31:0] shown;
+      int          settled;
+      int          idle_read;
+
+      write_length(length);
+      expect_detect(1, 0);
+      wait_status(ST_PENDING, 32'd0, 100, "CMD_PENDING to clear");
+      ahb_add(1'b1, REG_COMMAND, CMD_DETECT);
+      for (int i = 0; i < HOLD_READS; i++)
+        ahb_add(1'b0, REG_STATUS);
+      ahb_run();
+
+      // Held
+      settled = -1;
+      for (int i = 1; i < ahb_result.size(); i++) begin
+        shown = ahb_result[i] & (ST_PENDING | ST_PHASES);
+        if (settled < 0 && (shown === ST_PENDING || shown === (ST_PENDING | ST_DETECT)))
+          continue;
+        if (settled < 0)
+          settled = i;
+        if (shown !== ST_DETECT) begin
+          fail($sformatf("N = %0d, pass held: STATUS %h in read %0d, DETECT with no command pending expected",
+                         length, ahb_result[i], i));
+          break;
+        end
+      end
+      if (settled < 0)
+        fail($sformatf("N = %0d, pass held: CMD_PENDING still set after %0d reads", length, HOLD_READS));
+      if (det_in_count != length / 2 || det_out_count != 0)
+        fail($sformatf("N = %0d, pass held: %0d input and %0d output beats taken, %0d and 0 expected",
+                       length, det_in_count, det_out_count, length / 2));
+
+      // Released
+      det_sink_mode = 1;
+      ahb_add_polls(100, ST_PENDING | ST_PHASES, 32'd0);
+      ahb_run();
+      idle_read = -1;
+      for (int i = 0; i < ahb_result.size() && ahb_snapshot[i].det_out >= 0; i++) begin
+        shown = ahb_result[i] & (ST_PENDING | ST_PHASES);
+        if (ahb_snapshot[i].det_out < length / 2 && shown !== ST_DETECT)
+          fail($sformatf("N = %0d, pass released: STATUS %h with %0d of %0d output beats taken, DETECT expected",
+                         length, ahb_result[i], ahb_snapshot[i].det_out, length / 2));
+        else if (idle_read >= 0 && shown !== 32'd0)
+          fail($sformatf("N = %0d, pass released: STATUS %h after it read idle", length, ahb_result[i]));
+        else if (shown === 32'd0 && idle_read < 0)
+          idle_read = i;
+        else if (shown !== 32'd0 && shown !== ST_DETECT)
+          fail($sformatf("N = %0d, pass released: STATUS %h, DETECT or idle expected", length, ahb_result[i]));
+      end
+      if (idle_read < 0)
+        fail($sformatf("N = %0d, pass released: STATUS not idle after 100 reads", length));
+      else
+        note($sformatf("N = %0d: DETECT read %0d times while held, idle in read %0d after the release",
+                       length, HOLD_READS - settled + 1, idle_read));
+      wait_idle();
+    endtask
+
     static task automatic test_command_status();
       int          codes [3] = '{CMD_DETECT, CMD_DECODE, CMD_CLEAR};
       int          done;
@@ -2826,10 +3137,17 @@ module nbms_tb;
         push_read(symbol % PORTS, symbol, random_coef());
       stop_decode();
 
-      // Whole codeword once, then short ones
-      status_round(MAX_LEN, 16);
+      // Whole codeword once, then short ones. A pass of 20 symbols leaves the
+      // converter's E read address on the bank of symbols 4 to 7, which the
+      // CLEAR that follows must still write.
+      status_round(MAX_LEN, 20);
+      status_round(20, 16);
       status_round(16, 2);
       status_round(2, 2);
+
+      // Short passes kept running by the detector output
+      held_detect_polled(2);
+      held_detect_polled(16);
 
       // Requests held by the last STOP
       start_decode();
@@ -2890,8 +3208,14 @@ module nbms_tb;
     // Responses. The synchronizer flops start unknown and gate nothing until
     // the second edge after the first fall, so early pulses are ignored.
     for (int port = 0; port < PORTS; port++)
-      if (checks_enabled && dec_rsp_valid[port] === 1'b1)
+      if (checks_enabled && dec_rsp_valid[port] === 1'b1) begin
         bench::check_response(port, dec_rsp_vec[port]);
+        bench::rule_response(port);
+      end
+
+    // Issue order and ready rule
+    if (checks_enabled)
+      bench::rule_edge();
 
     // Writes of this batch, then its reads
     for (int port = 0; port < PORTS; port++)
@@ -2995,6 +3319,8 @@ module nbms_tb;
     if (reset_request !== core_rst_n) begin
       #(core_rst_n ? fall_offset_ns : 0.41);
       core_rst_n = reset_request;
+      if (!core_rst_n)
+        bench::rule_reset();
       if (core_rst_n) begin
         reset_at_ports   = 1'b0;
         reset_edges_left = 0;
@@ -3059,6 +3385,8 @@ module nbms_tb;
       bench::fail("requests or responses left over at the end");
     $display("INFO  %0d responses checked, %0d without a known value, %0d writes dropped, %0d cycles, %0.1f ns",
              responses_checked, unchecked_responses, dropped_writes, cycle, $realtime);
+    $display("INFO  ready rule held at %0d edges, %0d of them asking for low; %0d responses on their issue edge",
+             rule_edges, rule_full_edges, issue_checked);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -220,6 +220,10 @@ module nbms_xbar_tb;
   bit                 expect_err_addr   = 1'b0;
   int                 expect_count      = 0;
   bit                 expect_decode     = 1'b0;
+  bit                 expect_ready      = 1'b0;
+  int                 rule_count        = 0;
+  bit                 rule_ready_then   = 1'b0;
+  bit                 rule_retire       = 1'b0;
   bit                 expect_idle_low   = 1'b0;
   bit                 expect_idle_high  = 1'b0;
   longint             idle_deadline     = -1;
@@ -681,6 +685,8 @@ module nbms_xbar_tb;
       int     decision;
       int     slot;
       longint previous;
+      int     count_before;
+      bit     retire;
 
       for (int lane = 0; lane < XBAR_LANES; lane++)
         expect_lane_valid[lane] = 1'b0;
@@ -696,11 +702,14 @@ module nbms_xbar_tb;
         for (int symbol = 0; symbol < SYMBOLS; symbol++)
           e_order[symbol] = e_slice[symbol];
         expect_decode = 1'b0;
+        expect_ready  = 1'b0;
         return;
       end
       model_in_reset = 1'b0;
 
       // Issue from the head batch
+      count_before = batch_queue.size();
+      retire       = 1'b0;
       if (batch_queue.size() > 0 && head_start <= at_edge) begin
         for (int lane = 0; lane < XBAR_LANES; lane++) begin
           decision = lane_decision(lane, at_edge);
@@ -716,6 +725,7 @@ module nbms_xbar_tb;
         end
         if (batch_queue[0].remaining == 0) begin
           void'(batch_queue.pop_front());
+          retire        = 1'b1;
           last_complete = at_edge;
           if (batch_queue.size() > 0)
             head_start = ((batch_queue[0].accepted > at_edge) ? batch_queue[0].accepted : at_edge) + 1;
@@ -743,6 +753,14 @@ module nbms_xbar_tb;
       err_addr_due[slot]   = 1'b0;
       expect_count         = batch_queue.size();
       expect_decode        = decode;
+
+      // Ready for the next cycle is low when the count before the edge, plus
+      // one while ready is high, reaches four and the head batch stays
+      // (interface specification, section 9.1)
+      rule_count      = count_before;
+      rule_ready_then = ready_seen === 1'b1;
+      rule_retire     = retire;
+      expect_ready    = decode && !(count_before + int'(ready_seen === 1'b1) >= QUEUE_DEPTH && !retire);
 
       previous = at_edge - IDLE_LAG;
       expect_idle_low = last_issue + PORT_DELAY >= at_edge;
@@ -823,7 +841,11 @@ module nbms_xbar_tb;
       ready = wr_ready[0];
       if (wr_ready !== {PORTS{ready}} || rd_ready !== {PORTS{ready}} || $isunknown(ready))
         fail($sformatf("ready bits differ or are unknown: wr %b rd %b", wr_ready, rd_ready));
-      else if (model_in_reset) begin
+      else if (ready !== expect_ready)
+        fail($sformatf("ready rule: ready %b, the rule gives %b from %0d batches queued and ready %b at the edge before, head batch %s, ctl_decode %b",
+                       ready, expect_ready, rule_count, rule_ready_then, rule_retire ? "leaving" : "staying",
+                       expect_decode));
+      if (model_in_reset) begin
         if (ready)
           fail("ready high during the reset");
       end else if (!expect_decode) begin
