@@ -221,8 +221,6 @@ The views rest on the following models and rules.
 * The kit has no layout of the SRAMs, so each GDS holds them as black boxes, and the SoC must
   place the real macros.
 * One set of extraction rules serves every corner (section 2.4).
-* The timing model leaves out path exceptions that are given with ``-through`` or ``-to``, so its
-  arcs may be tighter than the routed design.
 
 -------
 6 Open
@@ -244,10 +242,10 @@ DRC                              The kit has no sign-off deck, and sign-off runs
                                  on sampled windows of 10 um, 36 of them or a fifth, whichever is
                                  more. The top is checked on about a fifth of its die and each
                                  partition on 36 windows. The rest is not checked.
-Mutant survivors                 Three of the 50 mutants drawn at the top survive, and no test at
-                                 the top's ports can tell them from the design. The slice's own
-                                 draw leaves one, and the design's bench catches 28 of the
-                                 crossbar's 30. The Sylph-NBMS verification summary gives the
-                                 reasons in sections 2 and 6.
+Mutant survivors                 With the design bench alone, as a release judges, one of the
+                                 slice's mutants survives, two of the crossbar's and two of the
+                                 top's. No input at the top's ports can tell them from the
+                                 design, and the Sylph-NBMS verification summary, section 2, gives
+                                 the reason for each.
 Clean-checkout run time          The release run record gives the time (section 4).
 ===============================  ==================================================================

@@ -49,6 +49,17 @@ R09     nbms_xbar     ECO sign-off       +20.0      0         +5.7      0       
 R09     nbms_top      ECO sign-off       +35.9      0         +8.2      0         0          1,416.3       OPEN: frozen,
                                                                                                            levels
 R09     all           own checks         +62.7      0         +3.2      n/a       n/a        n/a           all pass
+R10     nbms_xbar     layout, 0 ps hold  n/a        n/a       n/a       0         0          n/a           comparison only,
+                      allowance                                                                          not kept
+R10     all           timing, benches    n/a        n/a       n/a       n/a       n/a        n/a           release bars met
+R11     nbms_slice    sign-off (frozen)  +69.9      0         +9.4      0         0          1,396.0       SIGNOFF PASS
+R11     nbms_xbar     sign-off (frozen)  +57.0      0         +5.7      0         0          3,458.1       SIGNOFF PASS
+R11     nbms_top      sign-off (frozen)  +57.9      0         +8.2      0         0          1,416.3       SIGNOFF PASS
+R11     nbms_slice    ECO sign-off       +32.9      0         +9.4      0         0          1,396.0       OPEN: frozen
+R11     nbms_xbar     ECO sign-off       +20.0      0         +5.7      0         0          3,458.1       OPEN: frozen
+R11     nbms_top      ECO sign-off       +35.9      0         +8.2      0         0          1,416.3       OPEN: frozen,
+                                                                                                           levels
+R11     all           own checks         +62.7      0         +3.2      n/a       n/a        n/a           all pass
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

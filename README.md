@@ -19,15 +19,16 @@ is a timing ECO on the routed databases (`eco/README.rst`).
 
 Every level is routed at 1.02 GHz, has a GDS, and passes sign-off there. At 1.06 GHz every level
 meets timing on the same routed databases, so the ECO stage changed no instance, and sign-off's
-frozen-layout check cannot compare a layout with itself (open below). The figures come from
-commit ab6eeef, by `make signoff SIGNOFF_FLAGS=--record` from a clean clone (R09), unless a row
-names another run.
+frozen-layout check cannot compare a layout with itself (open below). The outline of every level
+is frozen and held by the sign-off limits. The figures come from commit 1efe974, by `make signoff
+SIGNOFF_FLAGS=--record` on the frozen layouts (R11), and equal those of the clean clone at ab6eeef
+(R09), unless a row names another run.
 
 | Level | Sign-off at 1.02 GHz | 1.06 GHz ECO configuration | Record |
 |---|---|---|---|
-| `nbms_slice` | SIGNOFF PASS | OPEN: frozen only (`tool:` row); setup +32.9 ps, hold +9.4 ps | `runs/r08_signoff.rst`, `runs/r09_clean_signoff.rst` |
-| `nbms_xbar` | SIGNOFF PASS | OPEN: frozen only (`tool:` row); setup +20.0 ps, hold +5.7 ps | `runs/r08_signoff.rst`, `runs/r09_clean_signoff.rst` |
-| `nbms_top` | SIGNOFF PASS | OPEN: frozen (`tool:` row) and levels (the partitions' open rows); setup +35.9 ps, hold +8.2 ps, drop 1.79% | `runs/r07_top_grid.rst`, `runs/r09_clean_signoff.rst` |
+| `nbms_slice` | SIGNOFF PASS | OPEN: frozen only (`tool:` row); setup +32.9 ps, hold +9.4 ps | `runs/r09_clean_signoff.rst`, `runs/r11_frozen_signoff.rst` |
+| `nbms_xbar` | SIGNOFF PASS | OPEN: frozen only (`tool:` row); setup +20.0 ps, hold +5.7 ps | `runs/r09_clean_signoff.rst`, `runs/r11_frozen_signoff.rst` |
+| `nbms_top` | SIGNOFF PASS | OPEN: frozen (`tool:` row) and levels (the partitions' open rows); setup +35.9 ps, hold +8.2 ps, drop 1.79% | `runs/r07_top_grid.rst`, `runs/r11_frozen_signoff.rst` |
 
 Open:
 
@@ -37,16 +38,20 @@ Open:
   at every level).
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
   top's static drop (1.73% against 2%) rests on them.
-- Mutant survivors without a test: one in the slice's draw and two argued unreachable at the
-  top (`doc/verification.rst`, sections 2 and 6). The crossbar bench catches 30 of 30 of the
-  crossbar's draw, but only the design's own bench counts at a release (28 of 30).
+- Mutant survivors of the design bench alone, as a release judges it: one of the slice's draw,
+  two of the crossbar's and two of the top's, each argued unreachable from the top's ports
+  (`doc/verification.rst`, section 2; R10). The top's margin mutant is proved equivalent in some
+  runs and not in others.
 - The DRC deck runs on windows that sign-off samples; the rest of each die is not checked.
-- `make views` ran on a copy of the routed databases (1 min 26 s with every view written again), not
-  from a clean checkout.
+- Flat hold across the levels passes by only 3.2 ps (shift mode, fast corner), against the 6 ps
+  that each level keeps in its own layout.
+- The crossbar's decoder hold allowance of -20 ps costs it about 1,000 hold buffers and 183 ps of
+  its worst setup path at 1.06 GHz; about -10 ps would do by the measured arrivals, which no run has
+  checked (`doc/plan.rst`, section 5.2).
+- `make views` ran on the main checkout's build, not from a clean checkout.
 
-The CI command `make ci` passed from a fresh clone with an empty HOME at commit 836b393, in about
-five minutes.
-- Flat hold across the levels passes by only 3.2 ps (shift mode, fast corner).
+The CI command `make ci` passed from a fresh clone with an empty HOME at commit 1efe974, in
+6 min 17 s.
 
 ## Targets and results
 
@@ -54,25 +59,26 @@ The figures below come from the runs named in the table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R09 |
-| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R09 |
-| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R09 |
-| ECO changes | at most 3% of each level's instances | 0 at every level | R09 |
-| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R09 |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R09 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 ps, 440 / 425 ps, 2.0 ns | met at the top, base and ECO | R09 |
-| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R09 |
-| Top channels | at most 12 um | 12.0 um | R09 |
-| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top | R09 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top | R09 |
-| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R09 |
-| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R09 |
-| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz) | R09 |
+| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R11 |
+| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R11 |
+| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R11 |
+| ECO changes | at most 3% of each level's instances | 0 at every level | R11 |
+| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R11 |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R11 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 ps, 440 / 425 ps, 2.0 ns | met at the top, base and ECO | R11 |
+| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R11 |
+| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R11 |
+| Top channels | at most 12 um | 12.0 um | R11 |
+| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top | R11 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top | R11 |
+| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R11 |
+| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R11 |
+| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz) | R11 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
-| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R09 |
-| Cells | about 112,000 placed | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427) | R09 |
+| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R11 |
+| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R11 |
 
 ## Building
 
