@@ -202,12 +202,15 @@ merges, 66 files)
 changed since the ECO databases were made, so the ECO stage of every
 level ran again
 ``make views`` with every view up to date                                 4 s
-``make views`` from a clean checkout                                      open, left for
-                                                                          the release run
-                                                                          record
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, which builds  52 min 41 s
+both revisions from synthesis to GDS with every view and signs them off
+(release run R12)
+``make views`` after it in the same clone (R12)                           15 s
 ========================================================================  ===============
 
-The time from a clean checkout is the one open figure of this document.
+The release run therefore had the views of both revisions 53 minutes after a clean checkout, by
+``make signoff`` and then ``make views``. ``make views`` alone from a clean checkout, without
+sign-off, was not timed.
 
 ----------------------------
 5 What the views rest on
@@ -247,5 +250,4 @@ Mutant survivors                 With the design bench alone, as a release judge
                                  top's. No input at the top's ports can tell them from the
                                  design, and the Sylph-NBMS verification summary, section 2, gives
                                  the reason for each.
-Clean-checkout run time          The release run record gives the time (section 4).
 ===============================  ==================================================================

@@ -60,6 +60,14 @@ R11     nbms_xbar     ECO sign-off       +20.0      0         +5.7      0       
 R11     nbms_top      ECO sign-off       +35.9      0         +8.2      0         0          1,416.3       OPEN: frozen,
                                                                                                            levels
 R11     all           own checks         +62.7      0         +3.2      n/a       n/a        n/a           all pass
+R12     nbms_slice    release            +69.9      0         +9.4      0         0          1,396.0       SIGNOFF PASS
+R12     nbms_xbar     release            +57.0      0         +5.7      0         0          3,458.1       SIGNOFF PASS
+R12     nbms_top      release            +57.9      0         +8.2      0         0          1,416.3       SIGNOFF PASS
+R12     nbms_slice    ECO release        +32.9      0         +9.4      0         0          1,396.0       FAIL: frozen
+R12     nbms_xbar     ECO release        +20.0      0         +5.7      0         0          3,458.1       FAIL: frozen
+R12     nbms_top      ECO release        +35.9      0         +8.2      0         0          1,416.3       FAIL: frozen,
+                                                                                                           levels
+R12     all           own checks         +62.7      0         +3.2      n/a       n/a        n/a           all pass
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

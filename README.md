@@ -13,72 +13,82 @@ The block is built on ASAP7 at 1.02 GHz as three sign-off levels: four bank slic
 with the detector converter, sweep sequencer and AHB-Lite register block. The 1.06 GHz revision
 is a timing ECO on the routed databases (`eco/README.rst`).
 
-![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
+## Release 1.0
 
-## Status
+Release 1.0 hands Sylph-NBMS to chip integration in both revisions, the 1.02 GHz base and the
+1.06 GHz timing ECO on its routed databases. It is commit 9777f88. Its release run (R12, in
+`runs/r12_release.rst`) took a fresh clone with an empty build folder through `make signoff
+SIGNOFF_FLAGS=--record`, `signoff run --release` on each of the six configurations and `make
+views`, in 85 minutes. The figures in this file come from that run. `make ci` passed on a fresh
+clone of the same commit with an empty HOME, in 5 min 42 s.
 
-Every level is routed at 1.02 GHz, has a GDS, and passes sign-off there. At 1.06 GHz every level
-meets timing on the same routed databases, so the ECO stage changed no instance, and sign-off's
-frozen-layout check cannot compare a layout with itself (open below). The outline of every level
-is frozen and held by the sign-off limits. The figures come from commit 1efe974, by `make signoff
-SIGNOFF_FLAGS=--record` on the frozen layouts (R11), and equal those of the clean clone at ab6eeef
-(R09), unless a row names another run.
-
-| Level | Sign-off at 1.02 GHz | 1.06 GHz ECO configuration | Record |
+| Level | 1.02 GHz, release bars | 1.06 GHz ECO, release bars | Record |
 |---|---|---|---|
-| `nbms_slice` | SIGNOFF PASS | OPEN: frozen only (`tool:` row); setup +32.9 ps, hold +9.4 ps | `runs/r09_clean_signoff.rst`, `runs/r11_frozen_signoff.rst` |
-| `nbms_xbar` | SIGNOFF PASS | OPEN: frozen only (`tool:` row); setup +20.0 ps, hold +5.7 ps | `runs/r09_clean_signoff.rst`, `runs/r11_frozen_signoff.rst` |
-| `nbms_top` | SIGNOFF PASS | OPEN: frozen (`tool:` row) and levels (the partitions' open rows); setup +35.9 ps, hold +8.2 ps, drop 1.79% | `runs/r07_top_grid.rst`, `runs/r11_frozen_signoff.rst` |
+| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | `runs/r12_release.rst` |
+| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | `runs/r12_release.rst` |
+| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels, which follows the partitions' ECO runs; setup +35.9 ps, hold +8.2 ps, drop 1.79% | `runs/r12_release.rst` |
 
-Open:
+Closed:
 
-- The ECO configurations' `frozen` check stops with "frozen.start is the final layout itself",
-  since each level meets 943.40 ps as routed and its ECO DEF equals the base DEF. The rows stand
-  in `signoff/pending` with a `tool:` reason; `make eco-changes` stands in (0 instances changed
-  at every level).
+- The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
+  each level's design bench counting, and every own check passing.
+- The outlines are frozen as numbers in the layout settings and held by the sign-off limits'
+  die-area goals; a rebuild gives byte-identical layouts (R10).
+- The 1.06 GHz revision meets timing on the routed databases at every level, with 0 instances
+  changed by the ECO stage, and its configurations pass every check but the frozen one.
+- The hand-off views of both revisions and every level are built by `make views` from a clean
+  checkout (`doc/handoff.rst`).
+
+Open, as listed in `signoff/pending`:
+
+- `nbms_slice_eco:frozen`, `nbms_xbar_eco:frozen` and `nbms_top_eco:frozen`, all with a `tool:`
+  reason. The frozen check stops with "frozen.start is the final layout itself", since each level
+  meets 943.40 ps as routed and its ECO DEF equals the base DEF. `make eco-changes` stands in (0
+  instances changed at every level). So the 1.06 GHz revision is not signed off by the command's
+  verdict, and the top's ECO configuration also fails its levels check for that reason.
+
+Limits of what was checked, not in `signoff/pending`:
+
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
   top's static drop (1.73% against 2%) rests on them.
-- Mutant survivors of the design bench alone, as a release judges it: one of the slice's draw,
-  two of the crossbar's and two of the top's, each argued unreachable from the top's ports
-  (`doc/verification.rst`, section 2; R10). The top's margin mutant is proved equivalent in some
-  runs and not in others.
 - The DRC deck runs on windows that sign-off samples; the rest of each die is not checked.
+- Mutant survivors of the design bench alone: one of the slice's draw, two of the crossbar's and
+  two of the top's, each argued unreachable from the top's ports (`doc/verification.rst`,
+  section 2; R10). The top's margin mutant is proved equivalent in some runs and not in others.
 - Flat hold across the levels passes by only 3.2 ps (shift mode, fast corner), against the 6 ps
   that each level keeps in its own layout.
 - The crossbar's decoder hold allowance of -20 ps costs it about 1,000 hold buffers and 183 ps of
   its worst setup path at 1.06 GHz; about -10 ps would do by the measured arrivals, which no run has
   checked (`doc/plan.rst`, section 5.2).
-- `make views` ran on the main checkout's build, not from a clean checkout.
 
-The CI command `make ci` passed from a fresh clone with an empty HOME at commit 1efe974, in
-6 min 17 s.
+![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the table.
+The figures below come from the runs named in the table, R12 being the release run at 9777f88.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R11 |
-| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R11 |
-| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R11 |
-| ECO changes | at most 3% of each level's instances | 0 at every level | R11 |
-| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R11 |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R11 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 ps, 440 / 425 ps, 2.0 ns | met at the top, base and ECO | R11 |
-| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R11 |
-| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R11 |
-| Top channels | at most 12 um | 12.0 um | R11 |
-| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top | R11 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top | R11 |
-| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R11 |
-| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R11 |
-| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz) | R11 |
+| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R12 |
+| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R12 |
+| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R12 |
+| ECO changes | at most 3% of each level's instances | 0 at every level | R12 |
+| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R12 |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R12 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 ps, 440 / 425 ps, 2.0 ns | met at the top, base and ECO | R12 |
+| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R12 |
+| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R12 |
+| Top channels | at most 12 um | 12.0 um | R12 |
+| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top | R12 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top | R12 |
+| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R12 |
+| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R12 |
+| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz) | R12 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
-| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R11 |
-| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R11 |
+| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R12 |
+| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R12 |
 
 ## Building
 
