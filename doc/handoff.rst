@@ -130,7 +130,9 @@ comment at the head of each file says the same.
 * The functional SDC, run in a plain Tcl interpreter, does not create ``core_clk`` at the period of
   its revision, or an SDC sources a file by a relative path.
 
-The check also prints whether the three SPEF files of a level are the same extraction.
+The check also prints whether the three SPEF files of a level are the same extraction. It was
+seen to fail on a copy of the views with two corners' Liberty files swapped, a wrong revision line
+in an SDC, an empty LEF and an SDC that sources a file by a relative path.
 
 ---------------------------
 3 Revisions and the ECO
