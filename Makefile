@@ -182,11 +182,11 @@ SRAM_POWER_TABLE ?= build/signoff/$(MAIN_LEVEL)/power/instances.tsv
 include tools/checks.mk
 
 CHECKS      := scan-chains reset-states flat-timing port-clocks layout-targets sram-power eco-changes \
-               eco-flat-timing
+               eco-flat-timing macro-places
 CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
-               case.layout-tight case.sram-short case.eco-replaced
+               case.layout-tight case.sram-short case.eco-replaced case.macro-moved
 
-.PHONY: checks check-cases $(CHECKS)
+.PHONY: checks check-cases hold-census $(CHECKS)
 
 checks:
 	@$(call run_each,$(CHECKS))
@@ -205,9 +205,43 @@ layout-targets:
 
 sram-power: sram-power.verdict
 
-# Each level's ECO changes at most 3% of its instances
+# Each level's ECO changes at most 3% of its instances, in every revision
 eco-changes:
-	@$(call run_each,$(LEVELS:%=eco-changes.%))
+	@$(call run_each,$(ECO_CHANGE_TARGETS))
+
+# Every ECO keeps the macros where the base layout placed them, since the
+# frozen comparison no longer keeps the placement of every cell
+MACRO_MASTERS            := fakeram_* $(HARDENED_$(TOP_LEVEL))
+MACRO_COUNT_nbms_slice   := 6
+MACRO_COUNT_nbms_xbar    := 0
+MACRO_COUNT_nbms_top     := 5
+MACRO_PLACE_TARGETS      := $(foreach revision,$(ECO_REVISIONS),$(LEVELS:%=macro-places.$(revision).%))
+
+macro_places = python3 scripts/macro_places.py --level $(1) --base build/$(1)/6_final.def --eco $(2) \
+                 --count $(MACRO_COUNT_$(1)) $(foreach master,$(MACRO_MASTERS),--macro '$(master)')
+
+macro-places:
+	@$(call run_each,$(MACRO_PLACE_TARGETS))
+
+$(MACRO_PLACE_TARGETS): macro-places.%: FORCE
+	@echo "$(firstword $(subst ., ,$*)):"
+	@$(call macro_places,$(lastword $(subst ., ,$*)),build/$(lastword $(subst ., ,$*))/$(firstword $(subst ., ,$*))/6_final.def)
+
+# One SRAM of the main partition moved by a site
+case.macro-moved: FORCE
+	@mkdir -p $(CHECK_DIR)/cases/macro-moved
+	@awk '$$2 == "u_e_ram_0_0.u_ram" && $$5 == "FIXED" { $$7 += 54 } { print }' \
+	   build/$(MAIN_LEVEL)/6_final.def > $(CHECK_DIR)/cases/macro-moved/$(MAIN_LEVEL).def
+	@$(call macro_places,$(MAIN_LEVEL),$(CHECK_DIR)/cases/macro-moved/$(MAIN_LEVEL).def)
+
+# Hold buffers of each routed level, counted by cause (a report, no bar)
+hold-census: $(foreach level,$(LEVELS),build/$(level)/6_final.v build/$(level)/6_final.def)
+	@mkdir -p $(CHECK_DIR)/hold
+	@for level in $(LEVELS); do \
+	   python3 scripts/hold_buffers.py --level $$level --netlist build/$$level/6_final.v \
+	     --def build/$$level/6_final.def --detail --tsv $(CHECK_DIR)/hold/$$level.tsv \
+	     | tee $(CHECK_DIR)/hold/$$level.txt || exit 1; \
+	 done
 
 # Each case is a bad input, and passes only when its check fails on it
 check-cases:
@@ -217,17 +251,19 @@ check-cases:
 # Hand-off views of every level and revision
 # ----------------------------------------------------------------------------
 
-REVISIONS    := base eco
+REVISIONS    := base eco eco110
 VIEW_CORNERS ?= slow typical fast
 
 # Results of each revision, as the layout and ECO includes leave them
 $(foreach level,$(LEVELS),$(eval RESULTS_base_$(level) ?= build/$(level)))
 $(foreach level,$(LEVELS),$(eval RESULTS_eco_$(level)  ?= build/$(level)/eco))
+$(foreach level,$(LEVELS),$(eval RESULTS_eco110_$(level) ?= build/$(level)/eco110))
 
 # Core clock period of each revision, which the check finds in its SDC
 PERIOD_NS_base  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
                     designs/$(TOP_LEVEL).json)
-PERIOD_NS_eco   = $(ECO_PERIOD_NS)
+PERIOD_NS_eco    = $(ECO_PERIOD_NS_eco)
+PERIOD_NS_eco110 = $(ECO_PERIOD_NS_eco110)
 
 handoff_files = $(addprefix build/views/$(1)/$(2)/$(2),.gds .lef .v .func.sdc .shift.sdc \
                   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))

@@ -9,13 +9,15 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-# The 1.06 GHz ECO reads this file with revision set to eco
+# The timing ECOs read this file with revision set to eco (1.06 GHz) or
+# eco110 (1.10 GHz)
 if {![info exists ::revision]} {
   set ::revision base
 }
 set revisions {
-  base {core_period 980.39}
-  eco  {core_period 943.40}
+  base   {core_period 980.39}
+  eco    {core_period 943.40}
+  eco110 {core_period 909.09}
 }
 set core_period [dict get $revisions $::revision core_period]
 

@@ -9,15 +9,16 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The 1.06 GHz ECO reads this file with revision set to eco. It shortens
-# the core period and the decoder and detector budgets, and leaves the
-# fabric clock as it is.
+# The timing ECOs read this file with revision set to eco (1.06 GHz) or
+# eco110 (1.10 GHz). Each shortens the core period and the decoder and
+# detector budgets, and leaves the fabric clock as it is.
 if {![info exists ::revision]} {
   set ::revision base
 }
 set revisions {
-  base {core_period 980.39 decoder_budget 440 detector_budget 345}
-  eco  {core_period 943.40 decoder_budget 425 detector_budget 330}
+  base   {core_period 980.39 decoder_budget 440 detector_budget 345}
+  eco    {core_period 943.40 decoder_budget 425 detector_budget 330}
+  eco110 {core_period 909.09 decoder_budget 409 detector_budget 318}
 }
 set core_period   [dict get $revisions $::revision core_period]
 set fabric_period 4000

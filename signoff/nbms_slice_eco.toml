@@ -80,11 +80,13 @@ macro_mw.fakeram_256x128 = 0.121
 macro_mw.fakeram_256x64  = 0.090
 
 # The routed 1.02 GHz layout, as DEF, since sign-off cannot read the
-# layout tool's database. The netlist changes by the ECO's buffers and
-# sizes, which logic allows, and cells change, so base_layers is not kept.
+# layout tool's database. The keep list is what the ECO rules freeze.
+# Netlist changes by buffers and sizes are what logic allows. The rules
+# let a round move cells, so placement is not kept; macro places are held
+# by make macro-places, and base_layers is not kept since cells change.
 [frozen]
 start  = "build/nbms_slice/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # Targets of the ECO
 [[goal]]

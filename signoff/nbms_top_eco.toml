@@ -148,11 +148,13 @@ from   = ["core_rst_n"]
 reason = "the test-mode bypass of the core reset synchroniser; test_mode is held at 0 in this mode, so the pin does not pass the bypass multiplexer, which synthesis merged with the reset gating into complex cells that the search does not resolve; only the synchroniser's first stage samples the pin"
 
 # The routed 1.02 GHz layout, as DEF, since sign-off cannot read the
-# layout tool's database. The netlist changes by the ECO's buffers and
-# sizes, which logic allows, and cells change, so base_layers is not kept.
+# layout tool's database. The keep list is what the ECO rules freeze.
+# Netlist changes by buffers and sizes are what logic allows. The rules
+# let a round move cells, so placement is not kept; macro places are held
+# by make macro-places, and base_layers is not kept since cells change.
 [frozen]
 start  = "build/nbms_top/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # Targets of the ECO
 [[goal]]

@@ -40,6 +40,13 @@ model = ["sim/fakeram_256x64.v"]
 # decoder pins take the top port's 440 ps plus 60 ps for the west buffer strip
 [[timing.port]]
 name      = ["dec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["dec_*"]
+modes     = ["shift"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 

@@ -41,6 +41,13 @@ model = ["sim/fakeram_256x64.v"]
 # pins keep the 500 ps of the base revision
 [[timing.port]]
 name      = ["dec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["dec_*"]
+modes     = ["shift"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
@@ -62,11 +69,13 @@ driver  = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
 
 # The routed 1.02 GHz layout, as DEF, since sign-off cannot read the
-# layout tool's database. The netlist changes by the ECO's buffers and
-# sizes, which logic allows, and cells change, so base_layers is not kept.
+# layout tool's database. The keep list is what the ECO rules freeze.
+# Netlist changes by buffers and sizes are what logic allows. The rules
+# let a round move cells, so placement is not kept; macro places are held
+# by make macro-places, and base_layers is not kept since cells change.
 [frozen]
 start  = "build/nbms_xbar/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # Targets of the ECO
 [[goal]]

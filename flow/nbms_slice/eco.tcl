@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Bank slice settings of the 1.06 GHz ECO
+# Bank slice settings of the timing ECOs
 # ------------------------------------------------------------------------------
 
 # Setup keeps 10 ps in hand at the new period. Hold keeps the 6 ps of the
@@ -8,3 +8,6 @@
 # partition alone.
 set eco_setup_margin 10
 set eco_hold_margin  6
+
+# Setup moves, which the ECO rules allow
+set eco_setup_moves "sizeup,vt_swap,buffer"

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# nbms_slice_eco110.toml
+# Sign-off configuration of the bank slice's 1.10 GHz ECO
+# ----------------------------------------------------------------------
+
+include = "signoff/nbms_slice.limits.toml"
+design  = "build/nbms_slice/eco110/design.json"
+
+[files]
+synth = "build/nbms_slice/1_synth.v"
+def   = "build/nbms_slice/eco110/6_final.def"
+gds   = "build/nbms_slice/eco110/6_final.gds"
+
+# Modes, the functional one at the ECO's period
+[[mode]]
+name = "func"
+sdc  = ["constraints/nbms_slice.func.sdc"]
+vars = { revision = "eco110" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nbms_slice.shift.sdc"]
+
+# SRAM macros, with models whose writes replace the word
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# Partition port budgets, fixed in ps and the same as at 1.02 GHz
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5392]
+output_ns = [0.0, 0.7353]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4f_ASAP7_75t_R"
+load_ff = 4.0
+
+# Slice bench at the partition's own ports
+[[extra_bench]]
+top      = "nbms_slice_tb"
+files    = ["model/nbms_model_pkg.sv", "tb/nbms_slice_tb.sv"]
+plusargs = [
+  "+test=detector +seed=1",
+  "+test=decode +seed=2",
+  "+test=out_of_order +seed=3",
+  "+test=reset +seed=4",
+  "+test=decode +seed=5",
+  "+test=out_of_order +seed=6",
+  "+test=reset +seed=7",
+]
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["lane_addr[0]", "lane_addr[11]"]
+reason = "bit 0 of a lane's local address is its memory group, which each lane fixes at two lanes; the port keeps it so that one lane can serve both groups"
+
+[power]
+macro_mw.fakeram_256x128 = 0.121
+macro_mw.fakeram_256x64  = 0.090
+
+# The routed 1.02 GHz layout, as DEF, since sign-off cannot read the
+# layout tool's database. The keep list is what the ECO rules freeze.
+# Netlist changes by buffers and sizes are what logic allows. The rules
+# let a round move cells, so placement is not kept; macro places are held
+# by make macro-places, and base_layers is not kept since cells change.
+[frozen]
+start  = "build/nbms_slice/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+
+# Targets of the ECO
+[[goal]]
+figure = "period_ns"
+max    = 0.90909
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
