@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    handoff.rst
-   Hand-off views of both revisions
+   Hand-off views of the three revisions
    ----------------------------------------------------------------------
 
 =============================
@@ -15,9 +15,10 @@ Sylph-NBMS hand-off views
 Sylph-NBMS is the nonbinary LDPC message store of a disk read-channel SoC, built on ASAP7 as three
 sign-off levels. The top ``nbms_top`` holds four hardened bank slices (``nbms_slice``, six SRAMs
 each), the hardened permutation crossbar (``nbms_xbar``), and its own detector converter, sweep
-sequencer and AHB-Lite register block. The base revision is closed at 1.02 GHz. The ECO revision
-runs at 1.06 GHz and is a scripted timing ECO on the routed databases of the base revision, with
-the same RTL, outline and pins. Every level of both revisions is handed off as the views below.
+sequencer and AHB-Lite register block. The base revision is closed at 1.02 GHz. The revisions
+``eco`` at 1.06 GHz and ``eco110`` at 1.10 GHz are scripted timing ECOs on the routed databases of
+the base revision, with the same RTL, outline and pins. Every level of the three revisions is
+handed off as the views below.
 
 -------
 2 Views
@@ -38,6 +39,9 @@ base        ``nbms_top``    ``build/views/base/nbms_top``     ``build/nbms_top``
 eco         ``nbms_slice``  ``build/views/eco/nbms_slice``    ``build/nbms_slice/eco``    943.40 ps
 eco         ``nbms_xbar``   ``build/views/eco/nbms_xbar``     ``build/nbms_xbar/eco``     943.40 ps
 eco         ``nbms_top``    ``build/views/eco/nbms_top``      ``build/nbms_top/eco``      943.40 ps
+eco110      ``nbms_slice``  ``build/views/eco110/nbms_slice`` ``build/nbms_slice/eco110`` 909.09 ps
+eco110      ``nbms_xbar``   ``build/views/eco110/nbms_xbar``  ``build/nbms_xbar/eco110``  909.09 ps
+eco110      ``nbms_top``    ``build/views/eco110/nbms_top``   ``build/nbms_top/eco110``   909.09 ps
 ==========  ==============  ================================  ==========================  ===========
 
 2.2 Files
@@ -104,9 +108,9 @@ parasitics with the same single set of rules.
 =======
 
 Each SDC is the project's constraint file of its level and mode, opened with a comment and
-``set ::revision base`` or ``set ::revision eco``, so that it selects the numbers of its revision
-as sign-off does. The numbers that differ between the revisions are listed in the 1.06 GHz timing
-ECO document, section 1. The shift mode does not depend on the revision.
+``set ::revision base``, ``eco`` or ``eco110``, so that it selects the numbers of its revision as
+sign-off does. The numbers that differ between the revisions are listed in the timing ECO
+document, section 1. The shift mode does not depend on the revision.
 
 The SDC sources no project file. It sources ``/opt/signoff/sdc.tcl`` by its absolute path for
 ``at_mean_arrival``, by which the port budgets count from the registers' mean clock arrival. The
@@ -135,59 +139,63 @@ seen to fail on a copy of the views with two corners' Liberty files swapped, a w
 in an SDC, an empty LEF and an SDC that sources a file by a relative path.
 
 ---------------------------
-3 Revisions and the ECO
+3 Revisions and the ECOs
 ---------------------------
 
-The ECO revision is made by ``flow/stages/eco.tcl``, with each level's margins in
-``flow/LEVEL/eco.tcl`` and its make rules in ``tools/eco.mk``. It reads the routed base database
-and its SPEF, sets ``revision`` to ``eco`` before the constraints, repairs setup and then hold, and
+The ECO revisions are made by ``flow/stages/eco.tcl``, with each level's margins and edits in
+``flow/LEVEL/eco.tcl`` and the make rules in ``tools/eco.mk``. The stage reads the routed base
+database and its SPEF, sets ``revision`` before the constraints, repairs setup and then hold, and
 may change at most 3% of a level's instances. Only changed cells are legalized and rewired. The
-1.06 GHz timing ECO document, section 2, describes the steps.
+timing ECO document, section 2, describes the steps.
 
-Every level met 943.40 ps as routed, so the ECO changed no instance at any level. The ECO
-revision's GDS, LEF, netlist and SPEF are therefore byte-identical to the base revision's, and so
-is every Liberty file but the crossbar's slow one, whose minimum period differs in the last digits.
-The two revisions differ in their functional SDCs, which give the period and the top's port
-budgets.
+Every level met 943.40 ps as routed, so the 1.06 GHz ECO changed no instance at any level. Its
+GDS, LEF, netlist and SPEF are therefore byte-identical to the base revision's, and so is every
+Liberty file but the crossbar's slow one, whose minimum period differs in the last digits. The
+1.10 GHz ECO changed 256 instances of the slice (2.86%) and 143 of the crossbar (0.60%), and none
+of the top, whose layout is the base layout read with the partitions' 1.10 GHz views (R14). The
+revisions differ in their functional SDCs, which give the period and the top's port budgets.
 
-Each level's ECO is signed off by its own configuration, as listed below.
+Each level's ECOs are signed off by their own configurations, as listed below.
 
-==================================  ===============================================================
-Configuration                       Reads
-==================================  ===============================================================
-``signoff/nbms_slice_eco.toml``     the slice's ECO DEF and GDS, mode func with ``revision = "eco"``
-``signoff/nbms_xbar_eco.toml``      the crossbar's ECO DEF and GDS, mode func with
-                                    ``revision = "eco"``
-``signoff/nbms_top_eco.toml``       the top's ECO DEF and GDS, mode func with ``revision = "eco"``
-                                    and the 425 ps decoder and 330 ps detector budgets, and the
-                                    partitions by their ECO views and GDS
-==================================  ===============================================================
+====================================  ===========================================================
+Configuration                         Reads
+====================================  ===========================================================
+``signoff/LEVEL_eco.toml``            the level's 1.06 GHz DEF and GDS, mode func with
+                                      ``revision = "eco"``, and at the top the 425 ps decoder and
+                                      330 ps detector budgets and the partitions' 1.06 GHz views
+``signoff/LEVEL_eco110.toml``         the level's 1.10 GHz DEF and GDS, mode func with
+                                      ``revision = "eco110"``, and at the top the 409 ps decoder
+                                      and 318 ps detector budgets and the partitions' 1.10 GHz
+                                      views
+====================================  ===========================================================
 
 Each configuration includes its level's locked limits, reads a design description whose core clock
-is 0.9434 ns (``build/LEVEL/eco/design.json``), and compares the ECO with the base DEF in its
-``[frozen]`` table. Its goals are a period of at most 0.9434 ns and setup and hold slack of at
-least 0.
+is the revision's period (``build/LEVEL/REVISION/design.json``), and compares the ECO with the base
+DEF in its ``[frozen]`` table. Its goals are a period of at most the revision's and setup and hold
+slack of at least 0.
 
 ----------------------------
 4 Rebuilding and run times
 ----------------------------
 
-Both revisions are rebuilt from a clean checkout by make, and each target first builds what it
-needs, from synthesis on. The ECO revision starts from the base revision's routed databases, so it
-cannot be built alone. The targets are listed below.
+The three revisions are rebuilt from a clean checkout by make, and each target first builds what
+it needs, from synthesis on. The ECO revisions start from the base revision's routed databases, so
+they cannot be built alone. The targets are listed below.
 
-==========================  ========  ==========================================================
-Command                     Revision  Result
-==========================  ========  ==========================================================
-``make final``              base      every level's routed database, GDS and picture
-``make LEVEL.views``        base      the level's LEF and slow, typical and fast Liberty
-``make eco``                eco       every level's ECO database, GDS and picture
-``make LEVEL.eco-views``    eco       the level's LEF and slow, typical and fast Liberty
-``make views``              both      every target above that is out of date, then the views of
-                                      section 2 and their check
-``make signoff``            both      sign-off of every base and ECO configuration and the
-                                      project's own checks
-==========================  ========  ==========================================================
+==============================  ==========  ====================================================
+Command                         Revision    Result
+==============================  ==========  ====================================================
+``make final``                  base        every level's routed database, GDS and picture
+``make LEVEL.views``            base        the level's LEF and slow, typical and fast Liberty
+``make eco``                    eco,        every level's ECO databases, GDS and pictures
+                                eco110
+``make LEVEL.eco-views``        eco         the level's LEF and slow, typical and fast Liberty
+``make LEVEL.eco110-views``     eco110      the same for the 1.10 GHz revision
+``make views``                  all three   every target above that is out of date, then the
+                                            views of section 2 and their check
+``make signoff``                all three   sign-off of every base and ECO configuration and the
+                                            project's own checks
+==============================  ==========  ====================================================
 
 A stage reruns only when the content of its inputs changes. The GDS merge reruns when a DEF or
 the merge script is newer than its GDS, which is the case in every fresh checkout.
@@ -236,13 +244,27 @@ The items below are open at hand-off, each for the reason given.
 ===============================  ==================================================================
 Item                             Reason
 ===============================  ==================================================================
-ECO sign-off, ``frozen``         The three ECO configurations stop in their frozen check because
-                                 the ECO DEF equals the base DEF, which the check will not compare
-                                 with itself. The rows stand in ``signoff/pending`` as ``tool:``
-                                 rows. ``make eco-changes`` stands in and counts 0 changed
-                                 instances of 8,954 (slice), 23,856 (crossbar) and 11,784 (top).
-ECO sign-off, ``levels``         The top's ECO configuration is open in its levels check because
-                                 its partitions' ECO configurations are open.
+1.10 GHz crossbar setup          The crossbar's 1.10 GHz layout misses by 2.5 ps at three paths
+                                 from ``dec_wr_valid[1]`` to the enables of the batch queue's clock
+                                 gates, after four rounds (R14). The gates hang at the root of the
+                                 frozen tree and every cell of the path is SLVT at its fastest
+                                 size. Flat timing of the whole design meets 909.09 ps, so the miss
+                                 is against the crossbar's frozen 500 ps decoder budget.
+1.10 GHz bench                   ``test=command_reset`` of the locked testbench fails at 909.09 ps
+                                 in every 1.10 GHz configuration, and with it coverage and mutants
+                                 (R14). The design acts as the specification allows, and the
+                                 bench's expectation does not hold at that phase.
+ECO sign-off, ``frozen``         The three 1.06 GHz configurations and the top's 1.10 GHz one stop
+                                 in their frozen check because the ECO DEF equals the base DEF,
+                                 which the check will not compare with itself. The rows stand in
+                                 ``signoff/pending`` as ``tool:`` rows. ``make eco-changes`` stands
+                                 in and counts 0 changed instances of 8,954 (slice), 23,856
+                                 (crossbar) and 11,784 (top).
+ECO sign-off, ``levels``         The top's ECO configurations are open in their levels check because
+                                 their partitions' ECO configurations are open.
+Crossbar placement               The crossbar's cells crowd the west edge and leave 13% of its core
+                                 nearly empty along the south and east edges (plan, section 7.4).
+                                 The outline is frozen, so the spread stays.
 DRC                              The kit has no sign-off deck, and sign-off runs the flow's deck
                                  on sampled windows of 10 um, 36 of them or a fifth, whichever is
                                  more. The top is checked on about a fifth of its die and each

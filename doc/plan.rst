@@ -20,7 +20,8 @@ extrinsic messages, which are merged into E in the slice that holds the symbol. 
 converter loads D from bit LLRs and returns E to the detector as bit LLRs.
 
 The block is built on ASAP7 and closed at 1.02 GHz. The routed database is then raised to 1.06 GHz
-by timing ECO rounds, and both revisions ship. The ports and registers are specified in the
+by timing ECO rounds, and both revisions ship. A third revision, a 1.10 GHz speed grade, is made
+from the same frozen databases under the same rules. The ports and registers are specified in the
 Sylph-NBMS interface specification, and the use of the block in the SoC is described in the
 Sylph-NBMS integration notes.
 
@@ -159,7 +160,8 @@ The block has two clocks, which are asynchronous to each other. The SDC uses the
 | Clock          | Port           | Mode func         | Mode shift | Domain                        |
 +================+================+===================+============+===============================+
 | ``core_clk``   | ``core_clk``   | 980.39 ps (943.40 | 10 ns      | all logic but the register    |
-|                |                | ps after ECO)     |            | block                         |
+|                |                | ps and 909.09 ps  |            | block                         |
+|                |                | after ECO)        |            |                               |
 +----------------+----------------+-------------------+------------+-------------------------------+
 | ``fabric_clk`` | ``fabric_clk`` | 4.000 ns          | 10 ns      | AHB-Lite register block       |
 |                |                |                   |            | (HCLK)                        |
@@ -350,7 +352,41 @@ faces its pins to its lane. From west to east a slice holds ``u_d_ram_0``, lane 
 with the core edge opposite the port edge, and a strip 5.64 um deep along the port edge holds
 the boundary registers and the logic that the lanes share.
 
-7.4 Layers
+7.4 Inside the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar has pins on two edges only, the 840 decoder pins on the west edge and 653 pins on the
+north edge (624 of them ``lane_``), and none on the east or south edges. Its placement follows the
+pins, so the cells crowd toward the west edge and the south and east edges stay nearly empty. The
+figures below were measured on the routed crossbar of release 1.0 (R12) on a grid of 10 um bins,
+taps and fillers left out.
+
+=====================================================  ==============  ========================
+Figure                                                 Measured        Even spread
+=====================================================  ==============  ========================
+Cell area over row area, whole core                    51.8%           51.8%
+North-west, north-east, south-west, south-east quarter 63.2, 50.2,     51.8% each
+                                                       55.8, 37.8%
+Densest bin (west edge, y = 20 to 30 um)               84.3%           about 52%
+Bins under 10%                                         12 of 72        none
+Share of cell area within 20 um of the west edge       33.4%           26.8%
+Share of cell area within 20 um of the north edge      23.2%           22.3%
+Routed wire                                            131.2 mm        not measured
+=====================================================  ==============  ========================
+
+The empty part is a band about 20 um tall along the south edge and a strip about 5 um wide along
+the east edge, 870 um2 or 13% of the core. The north edge is not crowded. The placement ran at a
+target density of 0.60, so it used about three quarters of the core, and the clock tree and the
+5,183 hold buffers (421 um2) were then added inside that area, which raised the densest bins from
+63% after placement to 84% in the routed layout. The crowding costs routing room, not wire length.
+The most congested global-route cell, at 104% of its capacity, lies at the west edge near (10, 80)
+um, and the cells in the 80 to 85% bins leave the fewest free sites for a timing ECO at the decoder
+inputs. An estimate that spreads the cells evenly with the pins held gives 15 to 33% more wire, most
+of it on the decoder nets, so a more even spread would ease the west edge at a cost in wire length.
+No placement with another density target was run. The outline is frozen, so the uneven spread stays
+and is listed among the open items.
+
+7.5 Layers
 ~~~~~~~~~~
 
 The routing layers of each level are listed below.
@@ -403,6 +439,11 @@ proved equivalent to the frozen RTL and signed off again. To leave room for the 
 layout is repaired with a setup margin of at least 40 ps at each stage and closed with SLVT below
 20% of the cells at every level, against the limit of 35%. At freeze the routed endpoints with less
 than 37 ps of setup slack are counted per level and compared with the 3% budget (section 11.8).
+
+The 1.10 GHz speed grade takes 71.30 ps off each core path (909.09 ps) under the same rules, from
+the same frozen databases, with the top's detector and decoder budgets at 318 and 409 ps. The
+partitions' budgets stay in ps, so a partition's port path loses the whole 71.30 ps. A level that
+three well-founded rounds leave short stays listed with its best figure.
 
 ---------------
 10 Verification
@@ -540,20 +581,22 @@ after the write is held by the hazard rule and returns the merged vector later.
 
 A top port's budget is the delay outside the block, counted from the mean clock arrival at the port
 registers. What remains of the period less the setup uncertainty is the path inside, which is the
-top buffer, the wire to the port register and its setup. The table lists both revisions.
+top buffer, the wire to the port register and its setup. The table lists the three revisions.
 
 =========  ========  ===========  ============  ===============  ===========
 Interface  Revision  Period (ps)  Outside (ps)  Share of period  Inside (ps)
 =========  ========  ===========  ============  ===============  ===========
 Detector   1.02 GHz  980.39       345           35.19%           605.39
 Detector   1.06 GHz  943.40       330           34.98%           583.40
+Detector   1.10 GHz  909.09       318           34.98%           561.09
 Decoder    1.02 GHz  980.39       440           44.88%           510.39
 Decoder    1.06 GHz  943.40       425           45.05%           488.40
+Decoder    1.10 GHz  909.09       409           44.99%           470.09
 AHB-Lite   both      4,000        2,000         50.00%           1,970
 =========  ========  ===========  ============  ===============  ===========
 
 The sign-off limits hold the detector ports to 34.97% and the decoder ports to 44.87% of the core
-period, just under the lower of the two revisions' shares, so one limit serves both. Each revision's
+period, just under the lowest of the revisions' shares, so one limit serves all three. Each revision's
 configuration then tightens the delays to its exact figures. The decoder's port registers sit in the
 crossbar about 6 um behind the strip's buffers, and the detector's in the converter at the notch's
 inner corner, so each inside path is a buffer and a short wire.
@@ -563,7 +606,8 @@ Partition ports are registered on both sides of the top wire. A partition output
 choice or check in front of its first register), and the top's wire between two partition registers
 30% (294.1 ps, less 30 ps of uncertainty), for runs of up to about 250 um along the spine. The
 budgets are written in ps and stay frozen for the 1.06 GHz revision, whose 37 ps come out of the
-top wire and the partitions' internal paths. The first synthesis showed the inputs' choice and
+top wire and the partitions' internal paths, and for the 1.10 GHz revision, whose 71 ps the
+partitions' port paths cannot all give (R13). The first synthesis showed the inputs' choice and
 check logic (R01), which set the 45% share.
 
 11.6 SRAM clock tap
@@ -643,3 +687,13 @@ nbms_slice  93.312 x 90.720      8,465.26         8,267.68         0.540 0.540 9
 nbms_xbar   75.600 x 90.720      6,858.43         6,679.97         0.540 0.540 75.060 90.180
 nbms_top    303.264 x 196.200    59,500.4         59,445.8         the L, 0.54 um off the notch
 ==========  ===================  ===============  ===============  ==================================
+
+12.2 The 1.10 GHz revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 909.09 ps the frozen databases missed only partition port budgets, the slice by 1.4 ps at one
+lane input and the crossbar by 14.3 ps at 24 decoder inputs into its batch queue, while flat timing
+of the whole design met with 22.4 ps (R13). The slice closed in its first round and the top needed
+no change. Four rounds left the crossbar 2.5 ps short at three enables of the batch queue's clock
+gates, which hang at the root of the tree and are fed from ``dec_wr_valid`` through seven cells at
+their fastest sizes (R14). The revision's verdicts are those of R16.

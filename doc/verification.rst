@@ -216,3 +216,10 @@ The following are not covered by the bench today.
 * The edge rule for ready and valid is checked in RTL simulation, where the synchronizer never
   resolves late. A fall close to an edge, which closes the ports one edge later, is stated in the
   specification but not simulated.
+* At 909.09 ps, the 1.10 GHz revision's period, the run ``test=command_reset`` fails in the
+  Verilator build that sign-off makes. Its trial with the reset one cycle after a DECODE write
+  reaches a phase in which the write lands 0.49 ns before a core edge, so the sequencer acts at the
+  second core edge after the pin falls, which the specification allows (interface, section 12.1),
+  and the bench's expectation of CMD_DROPPED for a reset within one cycle does not hold. The same
+  run passes in the simulator at 909.09 ps and at the two other periods. The bench is fixed by the
+  lock from release 1.0 on, so the miss stands listed (R14).

@@ -68,6 +68,18 @@ R12     nbms_xbar     ECO release        +20.0      0         +5.7      0       
 R12     nbms_top      ECO release        +35.9      0         +8.2      0         0          1,416.3       FAIL: frozen,
                                                                                                            levels
 R12     all           own checks         +62.7      0         +3.2      n/a       n/a        n/a           all pass
+R13     nbms_slice    1.10 GHz timing    -1.4       -1.4      +9.4      n/a       n/a        1,396.0       1 miss, port
+R13     nbms_xbar     1.10 GHz timing    -14.3      -81.8     +5.7      n/a       n/a        3,458.1       24 misses, ports
+R13     nbms_top      1.10 GHz timing    +17.6      0         +8.2      n/a       n/a        1,416.3       met
+R14     nbms_slice    1.10 GHz round 1   +7.5       0         +7.3      0         0          1,398.3       OPEN: bench
+R14     nbms_xbar     1.10 GHz round 1   -5.5       -15.9     +5.4      0         0          n/a           slack only
+R14     nbms_xbar     1.10 GHz round 2   -6.3       -18.1     +5.5      0         0          n/a           slack only
+R14     nbms_xbar     1.10 GHz round 3   -2.5       -6.4      +5.5      0         0          3,458.6       OPEN: slack,
+                                                                                                           bench
+R14     nbms_xbar     1.10 GHz round 4   -2.6       -6.7      +5.4      0         0          n/a           slack only
+R14     nbms_top      1.10 GHz round 1   +27.1      0         +8.2      0         0          1,416.3       OPEN: frozen,
+                                                                                                           levels, bench
+R15     all           hold census        n/a        n/a       n/a       n/a       n/a        n/a           report
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

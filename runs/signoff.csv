@@ -35,6 +35,24 @@ nbms_slice_eco,setup_slack_ns,0.032916
 nbms_slice_eco,synth_cells,7033
 nbms_slice_eco,timed_endpoints,11283
 nbms_slice_eco,wire_length_um,81417.1
+nbms_slice_eco110,bench_detector_in_cycles,4096
+nbms_slice_eco110,bench_detector_out_cycles,4096
+nbms_slice_eco110,bench_edge_read_cycles,3072
+nbms_slice_eco110,bench_edge_write_cycles,3072
+nbms_slice_eco110,bench_merge_visible_cycles,6
+nbms_slice_eco110,bench_read_latency_cycles,9
+nbms_slice_eco110,cell_area_um2,1398.29
+nbms_slice_eco110,core_area_um2,8267.68
+nbms_slice_eco110,die_area_um2,8465.26
+nbms_slice_eco110,excepted_endpoints,0
+nbms_slice_eco110,exceptions,2
+nbms_slice_eco110,hold_slack_ns,0.007304
+nbms_slice_eco110,period_ns,0.90909
+nbms_slice_eco110,power_mw,22.907
+nbms_slice_eco110,setup_slack_ns,0.007523
+nbms_slice_eco110,synth_cells,7033
+nbms_slice_eco110,timed_endpoints,11283
+nbms_slice_eco110,wire_length_um,81667.8
 nbms_top,bench_detector_in_cycles,4096
 nbms_top,bench_detector_out_cycles,4096
 nbms_top,bench_edge_read_cycles,3072
@@ -73,6 +91,25 @@ nbms_top_eco,setup_slack_ns,0.035913
 nbms_top_eco,synth_cells,3806
 nbms_top_eco,timed_endpoints,10138
 nbms_top_eco,wire_length_um,160043
+nbms_top_eco110,bench_detector_in_cycles,4096
+nbms_top_eco110,bench_detector_out_cycles,4096
+nbms_top_eco110,bench_edge_read_cycles,3072
+nbms_top_eco110,bench_edge_write_cycles,3072
+nbms_top_eco110,bench_merge_visible_cycles,6
+nbms_top_eco110,bench_read_latency_cycles,9
+nbms_top_eco110,cell_area_um2,1416.3
+nbms_top_eco110,core_area_um2,59445.8
+nbms_top_eco110,die_area_um2,59500.4
+nbms_top_eco110,excepted_endpoints,3072
+nbms_top_eco110,exceptions,14
+nbms_top_eco110,hold_slack_ns,0.00821
+nbms_top_eco110,max_delays_ns,10.9091
+nbms_top_eco110,period_ns,0.90909
+nbms_top_eco110,power_mw,101.667
+nbms_top_eco110,setup_slack_ns,0.027064
+nbms_top_eco110,synth_cells,3806
+nbms_top_eco110,timed_endpoints,10138
+nbms_top_eco110,wire_length_um,160043
 nbms_xbar,bench_detector_in_cycles,4096
 nbms_xbar,bench_detector_out_cycles,4096
 nbms_xbar,bench_edge_read_cycles,3072
@@ -109,3 +146,21 @@ nbms_xbar_eco,setup_slack_ns,0.020003
 nbms_xbar_eco,synth_cells,16063
 nbms_xbar_eco,timed_endpoints,22487
 nbms_xbar_eco,wire_length_um,131178
+nbms_xbar_eco110,bench_detector_in_cycles,4096
+nbms_xbar_eco110,bench_detector_out_cycles,4096
+nbms_xbar_eco110,bench_edge_read_cycles,3072
+nbms_xbar_eco110,bench_edge_write_cycles,3072
+nbms_xbar_eco110,bench_merge_visible_cycles,6
+nbms_xbar_eco110,bench_read_latency_cycles,9
+nbms_xbar_eco110,cell_area_um2,3458.62
+nbms_xbar_eco110,core_area_um2,6679.97
+nbms_xbar_eco110,die_area_um2,6858.43
+nbms_xbar_eco110,excepted_endpoints,0
+nbms_xbar_eco110,exceptions,2
+nbms_xbar_eco110,hold_slack_ns,0.005459
+nbms_xbar_eco110,period_ns,0.90909
+nbms_xbar_eco110,power_mw,6.56573
+nbms_xbar_eco110,setup_slack_ns,-0.00251
+nbms_xbar_eco110,synth_cells,16063
+nbms_xbar_eco110,timed_endpoints,22487
+nbms_xbar_eco110,wire_length_um,131195

@@ -45,7 +45,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.4717]
+output_ns = [0.0, 0.4545]
 
 # Hardened partitions, by the views of their ECO databases
 [[macro]]

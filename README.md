@@ -11,79 +11,102 @@ LLRs a cycle to symbol vectors and back.
 The block is built on ASAP7 at 1.02 GHz as three sign-off levels: four bank slices
 (`nbms_slice`, six SRAMs each), the permutation crossbar (`nbms_xbar`) and the top (`nbms_top`)
 with the detector converter, sweep sequencer and AHB-Lite register block. The 1.06 GHz revision
-is a timing ECO on the routed databases (`eco/README.rst`).
+and the 1.10 GHz speed grade are timing ECOs on the routed databases (`eco/README.rst`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands Sylph-NBMS to chip integration in both revisions, the 1.02 GHz base and the
-1.06 GHz timing ECO on its routed databases. It is commit 9777f88. Its release run (R12, in
-`runs/r12_release.rst`) took a fresh clone with an empty build folder through `make signoff
-SIGNOFF_FLAGS=--record`, `signoff run --release` on each of the six configurations and `make
-views`, in 85 minutes. The figures in this file come from that run. `make ci` passed on a fresh
-clone of the same commit with an empty HOME, in 5 min 42 s.
+Release 1.1 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
+1.06 GHz timing ECO and the 1.10 GHz speed grade (`eco110`), both ECOs made on the base's frozen
+routed databases. The 1.02 GHz and 1.06 GHz figures below come from release 1.0's run (R12, commit
+9777f88), whose layouts this commit rebuilds byte-identical, and the 1.10 GHz figures from the
+whole sign-off runs of R14 at commit dae2d48 and this commit's configurations. The release run of
+this commit from a clean clone is recorded separately.
 
-| Level | 1.02 GHz, release bars | 1.06 GHz ECO, release bars | Record |
+| Level | 1.02 GHz (R12, release bars) | 1.06 GHz ECO (R12, release bars) | 1.10 GHz ECO (R14, with the pending list) |
 |---|---|---|---|
-| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | `runs/r12_release.rst` |
-| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | `runs/r12_release.rst` |
-| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels, which follows the partitions' ECO runs; setup +35.9 ps, hold +8.2 ps, drop 1.79% | `runs/r12_release.rst` |
+| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | OPEN at the locked testbench's `command_reset` run only; setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) |
+| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | OPEN: setup -2.5 ps at three queue gate enables, and the `command_reset` run; hold +5.5 ps, 143 instances changed (0.60%) |
+| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.79% | OPEN at the frozen `tool:` row, levels and the `command_reset` run; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed |
 
 Closed:
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
   each level's design bench counting, and every own check passing.
 - The outlines are frozen as numbers in the layout settings and held by the sign-off limits'
-  die-area goals; a rebuild gives byte-identical layouts (R10).
+  die-area goals. The base and 1.06 GHz layouts rebuild byte-identical to release 1.0.
 - The 1.06 GHz revision meets timing on the routed databases at every level, with 0 instances
   changed by the ECO stage, and its configurations pass every check but the frozen one.
-- The hand-off views of both revisions and every level are built by `make views` from a clean
+- The 1.10 GHz slice and top meet timing in both modes at both corners, and the slice's ECO is
+  judged by sign-off's frozen check on a real change (251 resized, 35 moved, 588 nets rerouted),
+  with equivalence to the frozen RTL proved.
+- Flat timing of the 1.10 GHz netlists meets 909.09 ps (+24.1 ps setup, +5.6 ps hold).
+- The hand-off views of the three revisions and every level are built by `make views` from a clean
   checkout (`doc/handoff.rst`).
 
 Open, as listed in `signoff/pending`:
 
-- `nbms_slice_eco:frozen`, `nbms_xbar_eco:frozen` and `nbms_top_eco:frozen`, all with a `tool:`
-  reason. The frozen check stops with "frozen.start is the final layout itself", since each level
-  meets 943.40 ps as routed and its ECO DEF equals the base DEF. `make eco-changes` stands in (0
-  instances changed at every level). So the 1.06 GHz revision is not signed off by the command's
-  verdict, and the top's ECO configuration also fails its levels check for that reason.
+- `nbms_xbar_eco110:slack` and `:goals:setup_slack_ns`: the crossbar misses 909.09 ps by 2.5 ps
+  at three paths from `dec_wr_valid[1]` to the enables of the batch queue's clock gates, after
+  four rounds (R14). The gates hang at the root of the frozen tree, every cell of the path is SLVT
+  at its fastest size, and the 500 ps decoder budget is frozen. So the 1.10 GHz revision is not
+  signed off.
+- `nbms_*_eco110:bench`, `:gatesim`, `:coverage` and `:mutants`: at 909.09 ps the locked
+  testbench's `command_reset` run fails in sign-off's Verilator build. The sequencer acts on a
+  command written just before a core edge, at the second edge after the reset pin falls, which
+  the specification allows, and the bench expects the command dropped. The testbench is locked and
+  the RTL frozen (R14).
+- `nbms_slice_eco:frozen`, `nbms_xbar_eco:frozen`, `nbms_top_eco:frozen` and
+  `nbms_top_eco110:frozen`, all with a `tool:` reason. The frozen check stops with "frozen.start is
+  the final layout itself" wherever a level meets the period as routed and its ECO DEF equals the
+  base DEF. `make eco-changes` stands in (0 instances changed there). So the 1.06 GHz revision is
+  not signed off by the command's verdict.
+- `nbms_top_eco110:levels`: the top's 1.10 GHz configuration fails its levels check because its
+  partitions' 1.10 GHz configurations do not pass, as the top's 1.06 GHz configuration does for
+  the frozen rows.
 
 Limits of what was checked, not in `signoff/pending`:
 
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
-  top's static drop (1.73% against 2%) rests on them.
+  top's static drop rests on them.
 - The DRC deck runs on windows that sign-off samples; the rest of each die is not checked.
 - Mutant survivors of the design bench alone: one of the slice's draw, two of the crossbar's and
   two of the top's, each argued unreachable from the top's ports (`doc/verification.rst`,
   section 2; R10). The top's margin mutant is proved equivalent in some runs and not in others.
-- Flat hold across the levels passes by only 3.2 ps (shift mode, fast corner), against the 6 ps
-  that each level keeps in its own layout.
+- Flat hold across the levels passes by only 3.2 ps in the base and 1.06 GHz revisions (shift
+  mode, fast corner), against the 6 ps that each level keeps in its own layout.
 - The crossbar's decoder hold allowance of -20 ps costs it about 1,000 hold buffers and 183 ps of
-  its worst setup path at 1.06 GHz; about -10 ps would do by the measured arrivals, which no run has
-  checked (`doc/plan.rst`, section 5.2).
+  its worst setup path; about -10 ps would do by the measured arrivals, which no run has checked
+  (`doc/plan.rst`, section 5.2). Hold buffers by cause are counted in R15.
+- The crossbar's cells crowd its west edge and leave 13% of its core nearly empty along the south
+  and east edges (`doc/plan.rst`, section 7.4); the outline is frozen.
+- The ECO stage's own timing of port paths differs from sign-off's, since the constraints pick the
+  port budgets' reference register before extraction (51 ps apart in the slice, R13), so the stage
+  judges setup between registers and leaves port paths to sign-off.
 
 ![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the table, R12 being the release run at 9777f88.
+The figures below come from the runs named in the table: R12 is release 1.0's run at 9777f88, and R13, R14 and R15 are the 1.10 GHz runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R12 |
 | Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R12 |
 | Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R12 |
-| ECO changes | at most 3% of each level's instances | 0 at every level | R12 |
+| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +5.6 ps hold | R14 |
+| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R12, R14 |
 | Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R12 |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R12 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 ps, 440 / 425 ps, 2.0 ns | met at the top, base and ECO | R12 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R12, R14 |
 | Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R12 |
 | Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R12 |
 | Top channels | at most 12 um | 12.0 um | R12 |
 | SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top | R12 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top | R12 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R12, R14 |
 | SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R12 |
 | Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R12 |
-| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz) | R12 |
+| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +5.6 ps (1.10 GHz) | R12, R14 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
@@ -102,12 +125,13 @@ and which tool runs each step.
 | `make ci` | The test command: bench, design and lock checks with mutants, the slice through placement, its equivalence proof, early sign-off of every level and the floorplan and scan targets |
 | `make synth` | Synthesis of every level |
 | `make LEVEL.place`, `LEVEL.final` | Layout stages of one level (`nbms_slice`, `nbms_xbar`, `nbms_top`) |
-| `make signoff` | Every level from a clean checkout to GDS, ECOs included, then `signoff run` on each level and each ECO configuration, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make eco` | The 1.06 GHz ECO stage of every level on its routed database |
-| `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change count and ECO flat timing |
+| `make signoff` | Every level from a clean checkout to GDS, ECOs included, then `signoff run` on each level and each ECO configuration of both revisions, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | The 1.06 GHz and 1.10 GHz ECO stages of every level on its routed database (`make eco110` for the second alone) |
+| `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change counts, ECO flat timing and macro places |
+| `make hold-census` | Hold buffers of every routed level, counted by cause |
 | `make bumps` | The top's bump table for sign-off, from its routed grid |
 | `make model` | The two protocol models (outside CI) |
-| `make views` | Hand-off views of both revisions (`base`, `eco`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
+| `make views` | Hand-off views of the three revisions (`base`, `eco`, `eco110`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
 
 Only `SIGNOFF PASS` from `signoff run` at every level, with the own checks passing, is sign-off.
 Open items stand in `signoff/pending` with their figures.
@@ -117,9 +141,9 @@ Open items stand in `signoff/pending` with their figures.
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and the derivation of sizes and margins
 - `doc/interface.rst`: ports, registers and behaviour, precise enough to verify from
 - `doc/integration.rst`: integration notes
-- `doc/handoff.rst`: the hand-off views of both revisions, what they rest on and what is open
+- `doc/handoff.rst`: the hand-off views of the three revisions, what they rest on and what is open
 - `doc/design_review.rst`: the design review and the test or run that covers each finding
 - `doc/protocol_model.rst`: the protocol models
 - `doc/verification.rst`: testbenches, coverage and mutants
-- `eco/README.rst`: the 1.06 GHz timing ECO and its sign-off
+- `eco/README.rst`: the timing ECOs at 1.06 and 1.10 GHz, their rounds and their sign-off
 - `runs/`: the table of runs and a record of each run that decided something
