@@ -167,7 +167,7 @@ case.clocks-placed: FORCE
 # The placed top against a channel limit of 10 um and an SLVT limit of 0.1%
 PLACED_LEFS := $(foreach block,$(BLOCKS_OF_TOP),build/$(block)/$(block).3_place.lef)
 
-case.layout-tight: FORCE
+case.layout-tight: FORCE $(PLACED_LEFS)
 	$(call layout_targets,$(TOP_LEVEL),3_place,,10,0.1,$(PLACED_LEFS),$(CHECK_DIR)/cases/layout-tight/$(TOP_LEVEL).log)
 
 # SRAMs at 2.71 and 2.82 mW, with too little power.macro_mw
