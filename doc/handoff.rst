@@ -30,19 +30,19 @@ handed off as the views below.
 ``make views`` writes one folder for each revision and level. The table below gives each folder,
 the results it is copied from and the ``core_clk`` period of its functional mode.
 
-==========  ==============  ================================  ==========================  ===========
-Revision    Level           Folder                            Copied from                 core_clk
-==========  ==============  ================================  ==========================  ===========
-base        ``nbms_slice``  ``build/views/base/nbms_slice``   ``build/nbms_slice``        980.39 ps
-base        ``nbms_xbar``   ``build/views/base/nbms_xbar``    ``build/nbms_xbar``         980.39 ps
-base        ``nbms_top``    ``build/views/base/nbms_top``     ``build/nbms_top``          980.39 ps
-eco         ``nbms_slice``  ``build/views/eco/nbms_slice``    ``build/nbms_slice/eco``    943.40 ps
-eco         ``nbms_xbar``   ``build/views/eco/nbms_xbar``     ``build/nbms_xbar/eco``     943.40 ps
-eco         ``nbms_top``    ``build/views/eco/nbms_top``      ``build/nbms_top/eco``      943.40 ps
-eco110      ``nbms_slice``  ``build/views/eco110/nbms_slice`` ``build/nbms_slice/eco110`` 909.09 ps
-eco110      ``nbms_xbar``   ``build/views/eco110/nbms_xbar``  ``build/nbms_xbar/eco110``  909.09 ps
-eco110      ``nbms_top``    ``build/views/eco110/nbms_top``   ``build/nbms_top/eco110``   909.09 ps
-==========  ==============  ================================  ==========================  ===========
+==========  ==============  ===================================  ============================  ===========
+Revision    Level           Folder                               Copied from                   core_clk
+==========  ==============  ===================================  ============================  ===========
+base        ``nbms_slice``  ``build/views/base/nbms_slice``      ``build/nbms_slice``          980.39 ps
+base        ``nbms_xbar``   ``build/views/base/nbms_xbar``       ``build/nbms_xbar``           980.39 ps
+base        ``nbms_top``    ``build/views/base/nbms_top``        ``build/nbms_top``            980.39 ps
+eco         ``nbms_slice``  ``build/views/eco/nbms_slice``       ``build/nbms_slice/eco``      943.40 ps
+eco         ``nbms_xbar``   ``build/views/eco/nbms_xbar``        ``build/nbms_xbar/eco``       943.40 ps
+eco         ``nbms_top``    ``build/views/eco/nbms_top``         ``build/nbms_top/eco``        943.40 ps
+eco110      ``nbms_slice``  ``build/views/eco110/nbms_slice``    ``build/nbms_slice/eco110``   909.09 ps
+eco110      ``nbms_xbar``   ``build/views/eco110/nbms_xbar``     ``build/nbms_xbar/eco110``    909.09 ps
+eco110      ``nbms_top``    ``build/views/eco110/nbms_top``      ``build/nbms_top/eco110``     909.09 ps
+==========  ==============  ===================================  ============================  ===========
 
 2.2 Files
 =========
@@ -208,19 +208,25 @@ Run                                                                       Time
 ``make views`` on the routed databases of both revisions, with every GDS  1 min 26 s
 merge, LEF and Liberty file written again (24 layout sessions, 6 GDS
 merges, 66 files)
-``make views`` on the same databases, whose levels' layout settings had    1 min 52 s
+``make views`` on the same databases, whose levels' layout settings had   1 min 52 s
 changed since the ECO databases were made, so the ECO stage of every
 level ran again
 ``make views`` with every view up to date                                 4 s
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, which builds  52 min 41 s
-both revisions from synthesis to GDS with every view and signs them off
-(release run R12)
+the base and 1.06 GHz revisions from synthesis to GDS with every view
+and signs them off (release run R12)
 ``make views`` after it in the same clone (R12)                           15 s
+``make views`` in the checkout after the 1.10 GHz layout settings had     2 min 47 s
+changed, so the ECO stages and views of both ECO revisions ran again
+(99 files)
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, which builds  70 min 51 s
+the three revisions and signs off nine configurations (release run R16)
+``make views`` after it in the same clone (R16)                           25 s
 ========================================================================  ===============
 
-The release run therefore had the views of both revisions 53 minutes after a clean checkout, by
-``make signoff`` and then ``make views``. ``make views`` alone from a clean checkout, without
-sign-off, was not timed.
+The release run of release 1.1 therefore had the views of the three revisions 71 minutes after a
+clean checkout, by ``make signoff`` and then ``make views``. ``make views`` alone from a clean
+checkout, without sign-off, was not timed.
 
 ----------------------------
 5 What the views rest on

@@ -13,8 +13,9 @@ Sylph-NBMS integration notes
 -------
 
 Sylph-NBMS is delivered as the hardened block ``nbms_top``. It holds four hardened ``nbms_slice``
-partitions, one hardened ``nbms_xbar`` partition and the top logic, and it ships in two revisions
-with the same RTL, outline and pins, closed at 1.02 GHz and at 1.06 GHz. Its behaviour at the ports
+partitions, one hardened ``nbms_xbar`` partition and the top logic, and it ships in three
+revisions with the same RTL, outline and pins, for 1.02 GHz, 1.06 GHz and 1.10 GHz. The 1.10 GHz
+speed grade is not signed off, as the hand-off datasheet, section 6, states. Its behaviour at the ports
 and registers is specified in the Sylph-NBMS interface specification. Its floorplan, clocking and
 budgets are derived in the Sylph-NBMS specification.
 
@@ -26,17 +27,17 @@ The top ports are grouped by interface, and each prefix is one group in the SDC.
 columns give the budget of each revision, which is the input or output delay outside the block,
 counted from the mean clock arrival at the port registers.
 
-======================  =================  =======  ===================  ======  ========  ========
-Interface               Prefix             Signals  Edge                 Clock   1.02 GHz  1.06 GHz
-======================  =================  =======  ===================  ======  ========  ========
-decoder write           ``dec_wr_``        416      west                 core    440 ps    425 ps
-decoder read            ``dec_rd_``        160      west                 core    440 ps    425 ps
-decoder response        ``dec_rsp_``       264      west                 core    440 ps    425 ps
-detector input          ``det_in_``        62       notch, facing south  core    345 ps    330 ps
-detector output         ``det_out_``       62       notch, facing west   core    345 ps    330 ps
-registers               ``ahb_``, ``irq``  95       south                fabric  2.0 ns    2.0 ns
-clocks, reset and scan  none               53       south                none    none      none
-======================  =================  =======  ===================  ======  ========  ========
+======================  =================  =======  ===================  ======  ========  ========  ========
+Interface               Prefix             Signals  Edge                 Clock   1.02 GHz  1.06 GHz  1.10 GHz
+======================  =================  =======  ===================  ======  ========  ========  ========
+decoder write           ``dec_wr_``        416      west                 core    440 ps    425 ps    409 ps
+decoder read            ``dec_rd_``        160      west                 core    440 ps    425 ps    409 ps
+decoder response        ``dec_rsp_``       264      west                 core    440 ps    425 ps    409 ps
+detector input          ``det_in_``        62       notch, facing south  core    345 ps    330 ps    318 ps
+detector output         ``det_out_``       62       notch, facing west   core    345 ps    330 ps    318 ps
+registers               ``ahb_``, ``irq``  95       south                fabric  2.0 ns    2.0 ns    2.0 ns
+clocks, reset and scan  none               53       south                none    none      none      none
+======================  =================  =======  ===================  ======  ========  ========  ========
 
 The last group holds ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out``. Each port is timed with a ``BUFx4f_ASAP7_75t_R`` driver and a 4.0 fF
@@ -142,12 +143,12 @@ mode.
 
 The clocks are listed below with their periods in each mode.
 
-==============  ================================  ================  ================  =====
-Clock           Domain                            func at 1.02 GHz  func at 1.06 GHz  shift
-==============  ================================  ================  ================  =====
-``core_clk``    all logic but the register block  980.39 ps         943.40 ps         10 ns
-``fabric_clk``  AHB-Lite register block           4.000 ns          4.000 ns          10 ns
-==============  ================================  ================  ================  =====
+==============  ================================  ================  ================  ================  =====
+Clock           Domain                            func at 1.02 GHz  func at 1.06 GHz  func at 1.10 GHz  shift
+==============  ================================  ================  ================  ================  =====
+``core_clk``    all logic but the register block  980.39 ps         943.40 ps         909.09 ps         10 ns
+``fabric_clk``  AHB-Lite register block           4.000 ns          4.000 ns          4.000 ns          10 ns
+==============  ================================  ================  ================  ================  =====
 
 The constraints follow these rules.
 
@@ -275,7 +276,7 @@ SPEF     extracted parasitics at each sign-off corner
 SDC      constraints of modes func and shift
 =======  =========================================================
 
-The ECO scripts and their sign-off configurations ship with the 1.06 GHz revision. Each Liberty view
+The ECO scripts and their sign-off configurations ship with the 1.06 GHz and 1.10 GHz revisions. Each Liberty view
 is written with one corner loaded, from an SDC without ``set_driving_cell``, so its arcs leave out
 the driver of the clock port. The SoC counts its clock driver itself.
 

@@ -361,18 +361,20 @@ pins, so the cells crowd toward the west edge and the south and east edges stay 
 figures below were measured on the routed crossbar of release 1.0 (R12) on a grid of 10 um bins,
 taps and fillers left out.
 
-=====================================================  ==============  ========================
-Figure                                                 Measured        Even spread
-=====================================================  ==============  ========================
-Cell area over row area, whole core                    51.8%           51.8%
-North-west, north-east, south-west, south-east quarter 63.2, 50.2,     51.8% each
-                                                       55.8, 37.8%
-Densest bin (west edge, y = 20 to 30 um)               84.3%           about 52%
-Bins under 10%                                         12 of 72        none
-Share of cell area within 20 um of the west edge       33.4%           26.8%
-Share of cell area within 20 um of the north edge      23.2%           22.3%
-Routed wire                                            131.2 mm        not measured
-=====================================================  ==============  ========================
+========================================================  ==============  ===========
+Figure                                                    Measured        Even spread
+========================================================  ==============  ===========
+Cell area over row area, whole core                       51.8%           51.8%
+Cell area over row area, north-west and north-east        63.2%, 50.2%    51.8%
+quarters
+Cell area over row area, south-west and south-east        55.8%, 37.8%    51.8%
+quarters
+Densest bin (west edge, y = 20 to 30 um)                  84.3%           about 52%
+Bins under 10%                                            12 of 72        none
+Share of cell area within 20 um of the west edge          33.4%           26.8%
+Share of cell area within 20 um of the north edge         23.2%           22.3%
+Routed wire                                               131.2 mm        not measured
+========================================================  ==============  ===========
 
 The empty part is a band about 20 um tall along the south edge and a strip about 5 um wide along
 the east edge, 870 um2 or 13% of the core. The north edge is not crowded. The placement ran at a

@@ -50,7 +50,7 @@ R09     nbms_top      ECO sign-off       +35.9      0         +8.2      0       
                                                                                                            levels
 R09     all           own checks         +62.7      0         +3.2      n/a       n/a        n/a           all pass
 R10     nbms_xbar     layout, 0 ps hold  n/a        n/a       n/a       0         0          n/a           comparison only,
-                      allowance                                                                          not kept
+                      allowance                                                                            not kept
 R10     all           timing, benches    n/a        n/a       n/a       n/a       n/a        n/a           release bars met
 R11     nbms_slice    sign-off (frozen)  +69.9      0         +9.4      0         0          1,396.0       SIGNOFF PASS
 R11     nbms_xbar     sign-off (frozen)  +57.0      0         +5.7      0         0          3,458.1       SIGNOFF PASS
@@ -80,6 +80,19 @@ R14     nbms_xbar     1.10 GHz round 4   -2.6       -6.7      +5.4      0       
 R14     nbms_top      1.10 GHz round 1   +27.1      0         +8.2      0         0          1,416.3       OPEN: frozen,
                                                                                                            levels, bench
 R15     all           hold census        n/a        n/a       n/a       n/a       n/a        n/a           report
+R16     nbms_slice    release            +69.9      0         +9.4      0         0          1,396.0       SIGNOFF PASS
+R16     nbms_xbar     release            +57.0      0         +5.7      0         0          3,458.1       SIGNOFF PASS
+R16     nbms_top      release            +57.9      0         +8.2      0         0          1,416.3       SIGNOFF PASS
+R16     nbms_slice    ECO release        +32.9      0         +9.4      0         0          1,396.0       FAIL: frozen
+R16     nbms_xbar     ECO release        +20.0      0         +5.7      0         0          3,458.1       FAIL: frozen
+R16     nbms_top      ECO release        +35.9      0         +8.2      0         0          1,416.3       FAIL: frozen,
+                                                                                                           levels
+R16     nbms_slice    1.10 GHz release   +7.5       0         +7.3      0         0          1,398.3       FAIL: bench
+R16     nbms_xbar     1.10 GHz release   -2.5       -6.4      +5.5      0         0          3,458.6       FAIL: slack,
+                                                                                                           bench
+R16     nbms_top      1.10 GHz release   +27.1      0         +8.2      0         0          1,416.3       FAIL: frozen,
+                                                                                                           levels, bench
+R16     all           own checks         +24.1      0         +3.2      n/a       n/a        n/a           all pass
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

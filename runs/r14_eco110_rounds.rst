@@ -151,14 +151,21 @@ nbms_xbar   7            0              136            1            263         
                                                                                    resized
 ==========  ===========  =============  =============  ===========  =============  ==================
 
+At the top the check stopped before comparing, as for the 1.06 GHz revision, with ``ERROR frozen
+0 of 1 items passed`` and the item ``run: frozen.start is the final layout itself``, since the top's
+DEF equals the base DEF. ``make eco-changes`` counts 0 of 11,784 instances changed there.
+
 ``make macro-places`` found every SRAM of the slice and every partition of the top at its base
 place in both revisions. Equivalence (``equiv`` and ``rtl``) passed at both levels.
 
 7 Other checks
 ==============
 
-Flat timing of the 1.10 GHz netlists (``make eco-flat-timing``) passed with +24.1 ps of setup
-(func, slow) and +5.6 ps of hold (shift, fast). Drop stayed at 0.33% in the slice and 0.21% in the
+Flat timing of the released 1.10 GHz netlists (``make eco-flat-timing.eco110``) passed with
++24.1 ps of setup (func, slow) and +3.9 ps of hold (shift, fast), +5.6 ps in the functional mode.
+A first run, started while make was still writing the crossbar's round 3 views and databases, read
++5.6 ps in the shift mode and +6.1 ps in the functional one, and is not the figure of record; the
+release run (R16) and a second run in the checkout gave the figures above. Drop stayed at 0.33% in the slice and 0.21% in the
 crossbar. The stage's own register check was seen to fail on a copy of the slice's constraints at
 800 ps with the repair left out (``setup -98.0 ps between registers``).
 

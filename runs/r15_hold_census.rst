@@ -4,9 +4,9 @@
    Hold buffers of the routed levels by cause
    ----------------------------------------------------------------------
 
-=============================================
+==============================================
 R15 Hold buffers of the routed levels by cause
-=============================================
+==============================================
 
 1 Run
 =====

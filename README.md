@@ -17,16 +17,21 @@ and the 1.10 GHz speed grade are timing ECOs on the routed databases (`eco/READM
 
 Release 1.1 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
 1.06 GHz timing ECO and the 1.10 GHz speed grade (`eco110`), both ECOs made on the base's frozen
-routed databases. The 1.02 GHz and 1.06 GHz figures below come from release 1.0's run (R12, commit
-9777f88), whose layouts this commit rebuilds byte-identical, and the 1.10 GHz figures from the
-whole sign-off runs of R14 at commit dae2d48 and this commit's configurations. The release run of
-this commit from a clean clone is recorded separately.
+routed databases. It is commit af09074. Its release run (R16, in `runs/r16_release.rst`) took a
+fresh clone with an empty build folder through `make signoff SIGNOFF_FLAGS=--record`, `signoff run
+--release` on each of the nine configurations and `make views`, in 128 minutes. The figures in this
+file come from that run unless a row names another. The base and 1.06 GHz layouts came out
+byte-identical to release 1.0's (commit 9777f88, R12). `make ci` passed on a fresh clone of
+af09074 with an empty HOME, in 5 min 33 s.
 
-| Level | 1.02 GHz (R12, release bars) | 1.06 GHz ECO (R12, release bars) | 1.10 GHz ECO (R14, with the pending list) |
+| Level | 1.02 GHz | 1.06 GHz ECO | 1.10 GHz ECO |
 |---|---|---|---|
-| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | OPEN at the locked testbench's `command_reset` run only; setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) |
-| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | OPEN: setup -2.5 ps at three queue gate enables, and the `command_reset` run; hold +5.5 ps, 143 instances changed (0.60%) |
-| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.79% | OPEN at the frozen `tool:` row, levels and the `command_reset` run; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed |
+| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | FAIL at the locked testbench's `command_reset` run only (bench, gatesim, coverage, mutants); setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) |
+| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | FAIL: setup -2.5 ps at three queue gate enables (slack, goals), and the `command_reset` run; hold +5.5 ps, 143 instances changed (0.60%) |
+| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.79% | FAIL at the frozen `tool:` row, levels and the `command_reset` run; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed |
+
+Every verdict above is at the release bars, where nothing may be open. With the pending list, the
+six ECO configurations give SIGNOFF OPEN.
 
 Closed:
 
@@ -39,7 +44,7 @@ Closed:
 - The 1.10 GHz slice and top meet timing in both modes at both corners, and the slice's ECO is
   judged by sign-off's frozen check on a real change (251 resized, 35 moved, 588 nets rerouted),
   with equivalence to the frozen RTL proved.
-- Flat timing of the 1.10 GHz netlists meets 909.09 ps (+24.1 ps setup, +5.6 ps hold).
+- Flat timing of the 1.10 GHz netlists meets 909.09 ps (+24.1 ps setup, +3.9 ps hold).
 - The hand-off views of the three revisions and every level are built by `make views` from a clean
   checkout (`doc/handoff.rst`).
 
@@ -72,8 +77,8 @@ Limits of what was checked, not in `signoff/pending`:
 - Mutant survivors of the design bench alone: one of the slice's draw, two of the crossbar's and
   two of the top's, each argued unreachable from the top's ports (`doc/verification.rst`,
   section 2; R10). The top's margin mutant is proved equivalent in some runs and not in others.
-- Flat hold across the levels passes by only 3.2 ps in the base and 1.06 GHz revisions (shift
-  mode, fast corner), against the 6 ps that each level keeps in its own layout.
+- Flat hold across the levels passes by only 3.2 ps in the base and 1.06 GHz revisions and 3.9 ps
+  at 1.10 GHz (shift mode, fast corner), against the 6 ps that each level keeps in its own layout.
 - The crossbar's decoder hold allowance of -20 ps costs it about 1,000 hold buffers and 183 ps of
   its worst setup path; about -10 ps would do by the measured arrivals, which no run has checked
   (`doc/plan.rst`, section 5.2). Hold buffers by cause are counted in R15.
@@ -87,31 +92,31 @@ Limits of what was checked, not in `signoff/pending`:
 
 ## Targets and results
 
-The figures below come from the runs named in the table: R12 is release 1.0's run at 9777f88, and R13, R14 and R15 are the 1.10 GHz runs.
+The figures below come from the runs named in the table: R16 is release 1.1's run at af09074, whose base and 1.06 GHz figures equal those of R12, and R13 and R14 are the 1.10 GHz runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R12 |
-| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R12 |
-| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R12 |
-| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +5.6 ps hold | R14 |
-| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R12, R14 |
-| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R12 |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R12 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R12, R14 |
-| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R12 |
-| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R12 |
-| Top channels | at most 12 um | 12.0 um | R12 |
-| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top | R12 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R12, R14 |
-| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R12 |
-| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R12 |
-| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +5.6 ps (1.10 GHz) | R12, R14 |
+| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R16 |
+| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R16 |
+| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R16 |
+| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +3.9 ps hold | R16 |
+| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R16 |
+| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R16 |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R16 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R16 |
+| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R16 |
+| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R16 |
+| Top channels | at most 12 um | 12.0 um | R16 |
+| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top; at 1.10 GHz 3.0%, 9.5%, 9.0% | R16 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R16 |
+| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R16 |
+| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R16 |
+| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +3.9 ps (1.10 GHz) | R16 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
-| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R12 |
-| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R12 |
+| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R16 |
+| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R16 |
 
 ## Building
 
