@@ -197,17 +197,18 @@ export bench_reader
 
 SIM_MODELS := $(sort $(wildcard sim/*.v))
 
+# SIM_PERIOD=NS runs the bench at another core period, such as a revision's
 sim-rtl: FORCE
 	@test -f $(BENCH_JSON) || { echo "sim: $(BENCH_JSON) does not exist yet" >&2; exit 1; }
 	@mkdir -p build/sim
 	@python3 -c "$$bench_reader" $(BENCH_JSON) files $(SIM_MODELS) > build/sim/files.f
 	@python3 -c "$$bench_reader" $(BENCH_JSON) runs > build/sim/runs.txt
 	@top=$$(python3 -c "$$bench_reader" $(BENCH_JSON) top); \
-	 period=$$(python3 -c "$$bench_reader" $(BENCH_JSON) period); \
+	 period=$(if $(SIM_PERIOD),$(SIM_PERIOD),$$(python3 -c "$$bench_reader" $(BENCH_JSON) period)); \
 	 failed=0; number=0; \
 	 while IFS= read -r plusargs; do \
 	   number=$$((number + 1)); log=build/sim/run_$$number.log; \
-	   $(SIMULATOR) sim -f build/sim/files.f --top $$top --seed 1 --threads 1 --build-threads $(THREADS) \
+	   $(SIMULATOR) sim -f build/sim/files.f --top $$top --seed 1 --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps \
 	     $$plusargs +period_ns=$$period > $$log 2>&1; status=$$?; \
 	   if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
 	     echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; failed=1; fi; \
@@ -227,11 +228,11 @@ sim-lanes1: FORCE
 	   || { echo "sim: the bench reads no rtl/nbms_pkg.sv" >&2; exit 1; }
 	@python3 -c "$$bench_reader" $(BENCH_JSON) runs > build/sim_lanes1/runs.txt
 	@top=$$(python3 -c "$$bench_reader" $(BENCH_JSON) top); \
-	 period=$$(python3 -c "$$bench_reader" $(BENCH_JSON) period); \
+	 period=$(if $(SIM_PERIOD),$(SIM_PERIOD),$$(python3 -c "$$bench_reader" $(BENCH_JSON) period)); \
 	 failed=0; number=0; \
 	 while IFS= read -r plusargs; do \
 	   number=$$((number + 1)); log=build/sim_lanes1/run_$$number.log; \
-	   $(SIMULATOR) sim -f build/sim_lanes1/files.f --top $$top --seed 1 --threads 1 --build-threads $(THREADS) \
+	   $(SIMULATOR) sim -f build/sim_lanes1/files.f --top $$top --seed 1 --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps \
 	     $$plusargs +period_ns=$$period > $$log 2>&1; status=$$?; \
 	   if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
 	     echo "pass  LANES=1 $$plusargs"; else echo "FAIL  LANES=1 $$plusargs ($$log)"; failed=1; fi; \
