@@ -174,6 +174,36 @@ case.layout-tight: FORCE $(PLACED_LEFS)
 case.sram-short: FORCE
 	@$(call sram_power,$(CASE_DIR)/sram_power/instances.tsv,$(CASE_DIR)/sram_power/nbms_slice.toml)
 
+# The design bench on a copy of the sources with a patch applied; the run
+# must fail. $(call bench_case,PATCH,PLUSARGS,OUT)
+define bench_case
+	@rm -rf $(3) && mkdir -p $(3)/src
+	@cp -r rtl tb model sim $(3)/src/
+	@cd $(3)/src && patch -s -p1 < $(CURDIR)/$(1)
+	@python3 -c "$$bench_reader" $(BENCH_JSON) files $(SIM_MODELS) \
+	   | sed 's|^\([^-]\)|$(3)/src/\1|' > $(3)/files.f
+	@$(SIMULATOR) sim -f $(3)/files.f --top $$(python3 -c "$$bench_reader" $(BENCH_JSON) top) \
+	   --seed 1 --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps \
+	   $(2) +period_ns=$$(python3 -c "$$bench_reader" $(BENCH_JSON) period) > $(3)/run.log 2>&1; \
+	 if tail -n 1 $(3)/run.log | grep -q '^BENCH PASS'; then \
+	   echo "PASS  bench with $(1): $(2) passed"; \
+	 else \
+	   echo "FAIL  bench with $(1): $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $(3)/run.log)"; exit 1; \
+	 fi
+endef
+
+# The sequencer's handshake flops take the reset one core edge late
+case.bench-seq-late: FORCE
+	$(call bench_case,$(CASE_DIR)/bench/seq_late_reset.patch,+test=command_reset,$(CHECK_DIR)/cases/bench-seq-late)
+
+# The bench's rule takes a command from n = 3 in place of n = 2
+case.bench-rule-n3: FORCE
+	$(call bench_case,$(CASE_DIR)/bench/rule_from_n3.patch,+test=command_reset,$(CHECK_DIR)/cases/bench-rule-n3)
+
+# The bench's rule wants the acknowledge seen by C(n+2) in place of C(n+3)
+case.bench-rule-c4: FORCE
+	$(call bench_case,$(CASE_DIR)/bench/rule_c4.patch,+test=command_reset,$(CHECK_DIR)/cases/bench-rule-c4)
+
 # ----------------------------------------------------------------------------
 # ECO headroom at freeze
 # ----------------------------------------------------------------------------
