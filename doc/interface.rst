@@ -562,8 +562,10 @@ effects are listed below.
 |                              | IRQ_STATUS.DONE is set if a    |                                  |
 |                              | phase was running              |                                  |
 +------------------------------+--------------------------------+----------------------------------+
-| command pending              | not acted on                   | acknowledged without acting,     |
-|                              |                                | CMD_DROPPED set                  |
+| COMMAND written before or    | acted on if the sequencer took | a command that was not acted on  |
+| while the pin falls          | it before its logic took the   | is acknowledged without acting,  |
+|                              | reset, else held (section      | CMD_DROPPED set (section 12.1.1) |
+|                              | 12.1.1)                        |                                  |
 +------------------------------+--------------------------------+----------------------------------+
 | SRAMs                        | not cleared                    | a vector that a cut write was    |
 |                              |                                | storing is undefined, so the     |
@@ -582,20 +584,156 @@ With ``test_mode`` at 1 the pin drives the reset and the port gating directly.
 The core leaves reset at the second or third ``core_clk`` edge after the pin rises. A decoder or
 detector valid in the first cycle after that is not taken, because the phase is IDLE.
 
+12.1.1 A command against the core reset
+'''''''''''''''''''''''''''''''''''''''
+
+The edges are named as follows. All are rising edges.
+
+==========  ==============================================================================
+Edge        Definition
+==========  ==============================================================================
+W           the ``fabric_clk`` edge that ends the wait state of an accepted COMMAND write,
+            the first edge after its address phase; the crossing's request and CMD_PENDING
+            rise there
+C1, C2, ..  the ``core_clk`` edges after W; C0 is the last one at or before W, C-1 the one
+            before it, and so on
+n           the index of the last ``core_clk`` edge before the fall of ``core_rst_n``, so
+            the first edge after the fall is C(n+1); n is negative when the pin falls
+            before C0
+F1          the first ``fabric_clk`` edge after C4
+R1, R2, ..  the ``core_clk`` edges after the rise of ``core_rst_n``
+==========  ==============================================================================
+
+In a simulation without metastability, and with no ``core_clk`` edge at the same instant as the
+fall or the rise of the pin (an edge at the same instant as W counts as C0), the design behaves as
+follows.
+
+* The request reaches the sequencer at C2, and the sequencer acts at C4: it raises its
+  acknowledge and does what section 7 gives for the command in the current phase (from IDLE, a
+  DECODE enters the phase).
+* The ports close at C(n+2), and the sequencer takes the reset at C(n+3) and at every edge up to
+  R2 (the partitions behind it one edge later). The reset lowers the acknowledge and the phase
+  bits. The sequencer runs again from R3.
+* The command is acted on when C4 comes before C(n+3), that is when n is 2 or more. Otherwise its
+  request is still high when the sequencer runs again: the sequencer acknowledges it without acting at
+  R4 and sets CMD_DROPPED.
+* The fabric samples the acknowledge and the phase bits through a two-flop synchronizer. If no
+  ``fabric_clk`` edge falls after C4 and at or before C(n+3), it misses them both, keeps the
+  request high, and the command is dropped at R4 as above although the sequencer acted. With a
+  4 ns ``fabric_clk`` and a ``core_clk`` period between 0.8 and 1.0 ns, F1 is W + 4 ns and comes
+  before C6, so this happens only at n = 2, when W + 4 ns comes after C5.
+* Once the fabric has sampled the acknowledge at F1, it lowers the request at F1 + 8 ns, and the
+  core sees the fall at the second ``core_clk`` edge after that. If the sequencer runs again
+  (R3) no later than the first ``core_clk`` edge after F1 + 8 ns, the sequencer still sees the
+  request and drops it too, so DONE and CMD_DROPPED are both set. A pin held low until F1 + 8 ns
+  or later never gives this, and at ``core_clk`` periods from 0.90909 to 1.0 ns a hold of 12
+  cycles or more never does; at the minimum hold of 8 cycles it occurs for small n.
+
+The outcome as it is read at the registers, in simulation:
+
+=======  ============================================  ============================================
+n        Sequencer and ports                           Outcome
+=======  ============================================  ============================================
+-1 or    does not act                                  dropped
+less
+0, 1     does not act                                  dropped
+2        acts at C4, the edge at which the ports       acted if W + 4 ns is at or before C5,
+         close; the reset ends the phase at C5, so     dropped if it is after C5
+         no port handshakes, no SRAM word is
+         cleared and the detector does not start
+3 to 7   acts at C4; the phase runs n - 1 cycles and   acted
+         the ports close at C(n+2)
+8 or     as above                                      acted
+more
+=======  ============================================  ============================================
+
+The two outcomes are told apart by the status, read once CMD_PENDING and CORE_RESET both read 0:
+
+* acted: the phase ran and the reset ended it. IRQ_STATUS.DONE is set and CMD_DROPPED is clear.
+  ERR_CMD reads 0 even for a command that section 7 refuses in its phase, since the reset clears
+  the sticky bits at C(n+3), after C4.
+* dropped: the command is acknowledged without acting at R4. CMD_DROPPED and IRQ_STATUS.ERROR are
+  set, and the command sets no DONE. At n = 2 the sequencer ran the phase for the one cycle from
+  C4 to C5, which has no effect at the ports or in the SRAMs.
+
+In hardware each synchronizer on the way may take its input one edge of its own clock earlier or
+later than the simulation does, where the input moves close to that edge: the request synchronizer
+(the sequencer then acts at C3, C4 or C5), the reset synchronizer (the ports close and the logic
+takes the reset one edge earlier or later), and the fabric's status synchronizer (a pulse of the
+acknowledge and the phase bits that is no longer than one ``fabric_clk`` cycle may be missed).
+Either outcome may then occur for n from 0 to 7. For n of -1 or less the command is always
+dropped, and for n of 8 or more always acted on, since the phase then lasts at least five
+``core_clk`` cycles, more than one ``fabric_clk`` cycle. Inside that window the acknowledge and the
+phase bits are separate synchronizer flops, so hardware may also read DONE with CMD_DROPPED, or
+neither, and a command read as dropped may have run its phase for up to n + 1 cycles. Software
+that writes a command while it may reset the core therefore loads the codeword again after the
+reset, as it does after any cut phase.
+
+12.1.2 Status after the core reset
+''''''''''''''''''''''''''''''''''
+
+STATUS bits other than CMD_PENDING cross from the core through two-flop synchronizers. A read whose
+address phase ends at ``fabric_clk`` edge T returns each of them as the core held it just before the
+``fabric_clk`` edge T - 8 ns. In hardware the change may be seen one read earlier or later where it
+comes close to that edge.
+
+* CORE_RESET reads 1 from the read that follows C(n+2) by that rule, and 0 from the read that
+  follows R2.
+* The sticky error bits read 0 from the read that follows C(n+3).
+* A dropped command sets CMD_DROPPED at R4, two ``core_clk`` cycles after R2, so the first read of
+  CORE_RESET as 0 may still return CMD_DROPPED as 0; the next read returns it as 1. CMD_PENDING
+  falls only after the acknowledge of R4 has crossed to the fabric and back, so a read that returns
+  CMD_PENDING and CORE_RESET both as 0 returns the final CMD_DROPPED. The exception is an acted
+  command whose request is dropped as well (section 12.1.1): its request falls at F1 + 8 ns, and
+  CMD_PENDING may read 0 for a few reads before the acknowledge of R4 raises it again. Software
+  that needs the final bits at the first such read holds the pin low for 12 cycles or more.
+* A COMMAND write accepted after CORE_RESET reads 0 is a new command: the sequencer runs by then and
+  acts on it as on any other.
+
 12.2 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``ahb_hresetn`` must be low at one or more rising edges of ``fabric_clk``. At such an edge the
-register block takes no transfer, and it drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and
-``irq`` low. LENGTH returns to 8,192, IRQ_ENABLE and IRQ_STATUS to 0, and the request of the
-crossing to 0. A LENGTH or COMMAND write whose wait state ends at such an edge is dropped.
+``ahb_hresetn`` must be low at one or more rising edges of ``fabric_clk``, called reset edges
+below; X is the first of them and Y the last. At a reset edge the register block takes no transfer,
+and it drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq`` low. LENGTH returns to 8,192,
+IRQ_ENABLE and IRQ_STATUS to 0, and the request of the crossing to 0. A LENGTH or COMMAND write
+whose wait state ends at a reset edge is dropped: LENGTH keeps its reset value, and no request
+reaches the core. All of this is in the ``fabric_clk`` domain, and holds at every phase of
+``core_clk``.
 
 The core runs on. A running phase continues with its latched N, and decoder and detector traffic is
-not affected. A command whose write completed before the reset has held its request for at least one
-fabric cycle, so the core sees it and acts. CMD_PENDING reads 1 after the reset until the
-acknowledge of such a command has fallen. The sticky error bits are not cleared, and an error bit
-that is already set counts as a rise, so IRQ_STATUS.ERROR is set a few cycles after the release if
-any of STATUS[11:8] is 1.
+not affected. A command whose wait state ended at an edge W before X (section 12.1.1 names the
+edges) has held its request for at least one ``fabric_clk`` cycle, more than four ``core_clk``
+cycles, so the sequencer acts on it at C4, before X, with the N that LENGTH held at its write.
+
+After the reset the crossing's request is 0, and CMD_PENDING reads the synchronized acknowledge
+alone, by the rule of section 12.1.2: a read whose address phase ends at T returns the acknowledge
+as it stood just before T - 8 ns. The acknowledge rises at C4, which lies between W and W + 4 ns,
+and falls at the third ``core_clk`` edge after the request falls, which is at X or at W + 12 ns,
+whichever comes first. The three reads whose address phases end at Y + 4 ns, Y + 8 ns and Y + 12 ns
+therefore return the acknowledge as it stood just before Y - 4 ns, Y and Y + 4 ns. For a reset of
+one edge (Y = X) this gives the following in simulation; a longer reset follows from the same rule.
+
+==========  ==================================================================================
+X           CMD_PENDING in the reads at Y + 4 ns, Y + 8 ns and Y + 12 ns, with Y = X
+==========  ==================================================================================
+W           0, 0, 0: the write was dropped and no request rose
+W + 4 ns    0, 1, 0. A COMMAND write in the first transfer after the reset is accepted, and the
+            core takes it as a new command, since its acknowledge of the old one falls before
+            the new request rises
+W + 8 ns    1, 1, 0
+W + 12 ns   1, 1, 0, as with no reset
+W + 16 ns   1, 0, 0, as with no reset
+W + 20 ns   0, 0, 0: the handshake ended before the reset
+or later
+==========  ==================================================================================
+
+In hardware each of these may move by one read, where the acknowledge moves close to a
+``fabric_clk`` edge. The sticky error bits are not cleared, and STATUS reads the core's bits by the
+rule of section 12.1.2, as before the reset. The history of the error bits returns to ones at a
+reset edge, so IRQ_STATUS.ERROR is set only by a bit of STATUS[11:8] that the first transfer after
+the reset (address phase ending at Y + 4 ns) reads as 0 and a later one reads as 1. A bit that the
+first transfer already reads as 1 raises none, even if the core set it shortly before the reset.
 
 The transfer whose address phase is at the first rising edge with ``ahb_hresetn`` high is served. A
 LENGTH write there, read back, returns the written value.
@@ -603,8 +741,19 @@ LENGTH write there, read back, returns the written value.
 12.3 Both resets
 ~~~~~~~~~~~~~~~~
 
-After both resets are released, the registers hold their reset values and the phase is IDLE. The
-SRAM contents are undefined until the first CLEAR and detector pass.
+Each domain does what its own section gives. The crossing's request is 0 from X on, so a command
+written before the resets is acted on only by the rule of section 12.1.1 (n of 2 or more in
+simulation), and one that the sequencer did not take is lost, not dropped, when X comes before R2:
+the request is then low when the sequencer runs again, and CMD_DROPPED stays clear. When X comes
+at or after R2, the core has left reset first and section 12.1.1 applies as if the fabric reset came
+later. In hardware either may occur when X is within one ``core_clk`` edge of R2. IRQ_STATUS.DONE
+is set for an acted command only if the fabric is out of reset at two successive ``fabric_clk``
+edges, the first reading the phase bits as running and the second as ended.
+
+After both resets are released, the registers hold their reset values, the phase is IDLE, and
+STATUS reads 0 once CORE_RESET has cleared by the rule of section 12.1.2, with CMD_PENDING and
+CMD_DROPPED 0 when X came before R2. The SRAM contents are undefined until the first CLEAR and
+detector pass.
 
 -----------
 13 One lane
