@@ -184,7 +184,8 @@ include tools/checks.mk
 CHECKS      := scan-chains reset-states flat-timing port-clocks layout-targets sram-power eco-changes \
                eco-flat-timing macro-places
 CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
-               case.layout-tight case.sram-short case.eco-replaced case.macro-moved
+               case.layout-tight case.sram-short case.eco-replaced case.macro-moved \
+               case.bench-seq-late case.bench-rule-n3 case.bench-rule-c4
 
 .PHONY: checks check-cases hold-census $(CHECKS)
 

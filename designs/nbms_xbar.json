@@ -60,7 +60,8 @@
       "+test=command_reset",
       "+test=registers",
       "+test=errors",
-      "+test=command_status"
+      "+test=command_status",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,6 +74,14 @@ module nbms_tb;
 
   real period_ns;
 
+  // Edges lie at whole picoseconds computed from their edge counts, so that
+  // every simulator places them alike and no rounding error builds up
+  localparam longint FABRIC_FIRST_PS = 1357;
+  localparam longint FABRIC_HALF_PS  = 2000;
+
+  longint period_fs      = 0;
+  longint fabric_rise_ps = FABRIC_FIRST_PS;
+
   logic core_clk    = 1'b0;
   logic fabric_clk  = 1'b0;
   logic core_rst_n  = 1'b1;
@@ -170,6 +178,25 @@ module nbms_tb;
   // ==========================================================================
   // Bench state
   // ==========================================================================
+
+  // Edge counts, and digests of the edge times
+  localparam longint CORE_DIGEST_EDGES   = 100000;
+  localparam longint FABRIC_DIGEST_EDGES = 12000;
+
+  longint core_edges     = 0;
+  longint fabric_edges   = 0;
+  longint fabric_last_ps = 0;
+  longint core_digest    = 0;
+  longint fabric_digest  = 0;
+  longint core_edge_at   [longint];
+  longint fabric_edge_at [longint];
+
+  // Latest edges whose work is done, each count assigned nonblocking: core
+  // edges sampled by the monitor and driven by the drivers, fabric edges
+  // taken by the bus master
+  longint core_sampled   = 0;
+  longint core_edge_done = 0;
+  longint bus_edge_done  = 0;
 
   // Reporting, and a random source that is the same in every simulator
   int              error_count    = 0;
@@ -330,6 +357,13 @@ module nbms_tb;
   logic [31:0]   ahb_result   [$];
   bit            ahb_error    [$];
   ahb_snapshot_t ahb_snapshot [$];
+  longint        ahb_address_ps [$];
+
+  // The monitor's counts as of the end of the last core edge, which the
+  // master reads in place of the live ones
+  int det_in_seen     = 0;
+  int det_out_seen    = 0;
+  int reads_open_seen = 0;
 
   // Values for the pins, applied by the processes that own them
   logic [PORTS-1:0]             drive_wr_valid = '0;
@@ -353,7 +387,11 @@ module nbms_tb;
   logic [3:0]                   drive_hprot         = 4'b0011;
   logic                         drive_test_mode     = 1'b0;
   bit                           reset_request       = 0;
-  bit                           ready_seen_at_fall  = 0;
+
+  // Ready as the monitor sampled it at the last core edge, for the drivers
+  logic [PORTS-1:0] edge_wr_ready     = '0;
+  logic [PORTS-1:0] edge_rd_ready     = '0;
+  logic             edge_det_in_ready = 1'b0;
 
   // Core reset on its way to the ports. Outside test mode it closes them in
   // the time step of the second core edge after the fall, and handshakes at
@@ -421,6 +459,7 @@ module nbms_tb;
 
   int  rule_state       = RULE_CLOSED;
   bit  stop_written     = 0;
+  bit  decode_written   = 0;
   bit  rule_ready       = 0;
   int  rule_count       = 0;
   bit  rule_ready_then  = 0;
@@ -428,6 +467,30 @@ module nbms_tb;
   int  rule_edges       = 0;
   int  rule_full_edges  = 0;
   int  issue_checked    = 0;
+
+  // Edge record of the reset trials, in picoseconds
+  bit     edge_record     = 0;
+  longint core_rises      [$];
+  longint fabric_rises    [$];
+  bit     fabric_reset_at [$];
+  longint pin_fall_ps     = -1;
+  longint pin_rise_ps     = -1;
+
+  // Edges of the trial in hand: W, the index of C0 in the record, n, F1,
+  // the index of R1, and the first and last fabric reset edges
+  longint trial_w  = 0;
+  int     trial_c0 = 0;
+  int     trial_n  = 0;
+  longint trial_f1 = 0;
+  int     trial_r1 = 0;
+  longint trial_x  = -1;
+  longint trial_y  = -1;
+
+  // Outcomes of a command against a reset, as the registers show them
+  localparam int OUTCOME_ACTED   = 0;
+  localparam int OUTCOME_DROPPED = 1;
+  localparam int OUTCOME_BOTH    = 2;
+  localparam int OUTCOME_NEITHER = 3;
 
   // Run
   string test_name;
@@ -447,7 +510,7 @@ module nbms_tb;
     static function automatic void fail(input string message);
       error_count++;
       if (error_count <= 40)
-        $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+        $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle_now(), message);
       else if (error_count == 41)
         $display("ERROR further errors not shown");
     endfunction
@@ -459,7 +522,13 @@ module nbms_tb;
     endfunction
 
     static function automatic void note(input string message);
-      $display("INFO  %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+      $display("INFO  %0.3f ns, cycle %0d: %s", $realtime, cycle_now(), message);
+    endfunction
+
+    // Rising core edges up to now, which the monitor's count reaches once it
+    // has run in this time step
+    static function automatic longint cycle_now();
+      return (core_rise_at(now_ps()) + 1) / 2;
     endfunction
 
     static function automatic int unsigned random_word();
@@ -860,6 +929,16 @@ module nbms_tb;
       read_queue[port].push_back(request);
     endfunction
 
+    // The order in which a call's arguments are evaluated is not defined,
+    // and simulators differ, so random values are drawn one statement at a
+    // time. The vector comes first, in the order Verilator has always used.
+    static function automatic void push_random_write(input int port, input int addr, input longint at_edge = 0,
+                                                     input int tag = 0);
+      logic [31:0] vec;
+      vec = random_vector();
+      push_write(port, addr, random_coef(), vec, at_edge, tag);
+    endfunction
+
     static function automatic int pending_requests();
       int count;
       count = $countones(dec_wr_valid) + $countones(dec_rd_valid);
@@ -895,7 +974,7 @@ module nbms_tb;
       bit       next_valid;
       request_t request;
       for (int port = 0; port < PORTS; port++) begin
-        next_valid = dec_wr_valid[port] && !(dec_wr_ready[port] === 1'b1);
+        next_valid = dec_wr_valid[port] && !(edge_wr_ready[port] === 1'b1);
         if (!next_valid && write_queue[port].size() > 0 && write_queue[port][0].at_edge <= longint'(cycle) + 1) begin
           if (idle_now()) begin
             idle_cycles++;
@@ -910,7 +989,7 @@ module nbms_tb;
         end
         drive_wr_valid[port] = next_valid;
 
-        next_valid = dec_rd_valid[port] && !(dec_rd_ready[port] === 1'b1);
+        next_valid = dec_rd_valid[port] && !(edge_rd_ready[port] === 1'b1);
         if (!next_valid && read_queue[port].size() > 0 && read_queue[port][0].at_edge <= longint'(cycle) + 1) begin
           if (idle_now()) begin
             idle_cycles++;
@@ -928,7 +1007,7 @@ module nbms_tb;
 
     static function automatic void drive_detector();
       bit next_valid;
-      next_valid = det_in_valid && !(det_in_ready === 1'b1);
+      next_valid = det_in_valid && !(edge_det_in_ready === 1'b1);
       if (!next_valid && (det_source_mode == 1 || (det_source_mode == 2 && random_below(100) < 55))) begin
         drive_det_in_llr = random_llrs();
         next_valid = 1'b1;
@@ -1068,6 +1147,11 @@ module nbms_tb;
       bit retire;
       int count_before;
 
+      // A DECODE accepted since the last edge
+      if (decode_written && rule_state == RULE_STOPPED)
+        rule_state = RULE_CLOSED;
+      decode_written = 1'b0;
+
       // The reset pin drops whatever the ports take until they close
       if (core_rst_n !== 1'b1)
         return;
@@ -1120,14 +1204,15 @@ module nbms_tb;
         issue_checked++;
     endfunction
 
-    // Commands as the bus accepted them
+    // Commands as the bus accepted them. The rule state belongs to the
+    // monitor, which can run in the same time step, so the master assigns
+    // nonblocking and a DECODE reopens a stopped rule at the next core edge.
     static function automatic void rule_command(input logic [2:0] code);
       if (code == 3'(CMD_DECODE)) begin
-        stop_written = 1'b0;
-        if (rule_state == RULE_STOPPED)
-          rule_state = RULE_CLOSED;
+        stop_written   <= 1'b0;
+        decode_written <= 1'b1;
       end else if (code == 3'(CMD_STOP)) begin
-        stop_written = 1'b1;
+        stop_written <= 1'b1;
       end
     endfunction
 
@@ -1195,9 +1280,13 @@ module nbms_tb;
       end
     endfunction
 
+    // The master takes a request at the first rising fabric edge after the
+    // time step it was made in, and the caller resumes once the master, the
+    // monitor and the drivers are done with the time step of the last edge
     static task automatic ahb_run();
-      ahb_active = 1'b1;
-      wait (!ahb_active);
+      ahb_active <= 1'b1;
+      @(negedge ahb_active);
+      after_core_edge();
     endtask
 
     static function automatic void ahb_finish_op(input int index);
@@ -1220,7 +1309,12 @@ module nbms_tb;
       okay_waits    = value_checked ? 1 : 0;
       error_shape   = ahb_wait_error && (ahb_waits == 1 || (value_checked && ahb_waits == 2));
 
-      if (op.expect_error == 3) begin
+      // Address phase at a fabric reset edge: not taken, so no wait state
+      if (op.expect_error == 4) begin
+        if (ahb_hresp !== 1'b0 || ahb_waits != 0)
+          fail($sformatf("AHB %s at %h with its address phase at a reset edge: %s after %0d wait cycles, OKAY without a wait expected",
+                         pick(op.write, "write", "read"), op.addr, pick(ahb_hresp === 1'b1, "ERROR", "OKAY"), ahb_waits));
+      end else if (op.expect_error == 3) begin
         if (ahb_hresp !== 1'b1)
           fail($sformatf("AHB %s at %h: OKAY where ERROR was expected", pick(op.write, "write", "read"), op.addr));
         else if (!ahb_wait_error || ahb_waits != 1)
@@ -1262,10 +1356,12 @@ module nbms_tb;
         ahb_result.delete();
         ahb_error.delete();
         ahb_snapshot.delete();
+        ahb_address_ps.delete();
         for (int i = 0; i < count; i++) begin
           ahb_result.push_back(32'hDEAD_BEEF);
           ahb_error.push_back(1'b0);
           ahb_snapshot.push_back('{-1, -1, -1});
+          ahb_address_ps.push_back(-1);
         end
         ahb_address_index = 0;
         ahb_data_index    = -1;
@@ -1307,8 +1403,10 @@ module nbms_tb;
 
       // Address phase of the next transfer was taken at this edge
       ahb_data_index = (ahb_address_index < count) ? ahb_address_index : -1;
-      if (ahb_data_index >= 0)
-        ahb_snapshot[ahb_data_index] = '{det_in_count, det_out_count, outstanding_reads()};
+      if (ahb_data_index >= 0) begin
+        ahb_snapshot[ahb_data_index]   = '{det_in_seen, det_out_seen, reads_open_seen};
+        ahb_address_ps[ahb_data_index] = now_ps();
+      end
       ahb_address_index++;
       ahb_waits      = 0;
       ahb_wait_error = 1'b0;
@@ -1319,7 +1417,7 @@ module nbms_tb;
         ahb_ops.delete();
         ahb_started     = 1'b0;
         ahb_check_first = 1'b0;
-        ahb_active      = 1'b0;
+        ahb_active     <= 1'b0;
       end
     endfunction
 
@@ -1340,15 +1438,137 @@ module nbms_tb;
     endtask
 
     // ==========================================================================
+    // Clock edges and fabric phase
+    // ==========================================================================
+
+    // Edge k of the core clock, rising for odd k
+    static function automatic longint core_edge_ps(input longint index);
+      return (index * period_fs + 1000) / 2000;
+    endfunction
+
+    // Next fabric edge, the fall 2 ns after a rise
+    static function automatic longint fabric_edge_ps();
+      return fabric_clk ? fabric_last_ps + FABRIC_HALF_PS : fabric_rise_ps;
+    endfunction
+
+    // Whole picoseconds, the bound of a phase offset
+    static function automatic int core_period_ps();
+      return int'(period_fs / 1000);
+    endfunction
+
+    // Latest rising core edge at or before a time
+    static function automatic longint core_rise_at(input longint time_ps);
+      longint index = time_ps * 2000 / period_fs;
+      while (core_edge_ps(index + 1) <= time_ps)
+        index++;
+      while (index > 0 && core_edge_ps(index) > time_ps)
+        index--;
+      if (index % 2 == 0)
+        index--;
+      return index;
+    endfunction
+
+    // $realtime goes through a variable, because Verilator truncates it to
+    // whole nanoseconds where it stands directly in a real product.
+    static function automatic longint now_ps();
+      realtime now;
+      now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
+    // Offset of the next rising fabric edge from the rising core edge before it
+    static function automatic int fabric_phase();
+      return int'(fabric_rise_ps - core_edge_ps(core_rise_at(fabric_rise_ps)));
+    endfunction
+
+    // Delays the next rising fabric edge once, so the low phase before it
+    // grows and no cycle gets shorter
+    static task automatic fabric_stretch(input longint delay_ps);
+      if (delay_ps < 0)
+        fail($sformatf("fabric clock stretch of %0d ps", delay_ps));
+      else
+        fabric_rise_ps += delay_ps;
+    endtask
+
+    // The simulator's time of each edge, against the time planned for it
+    static function automatic void core_edge_made();
+      longint at_ps = now_ps();
+      if (at_ps != core_edge_ps(core_edges))
+        fail($sformatf("core edge %0d at %0d ps, planned for %0d ps", core_edges, at_ps, core_edge_ps(core_edges)));
+      if (core_edges <= CORE_DIGEST_EDGES)
+        core_digest = (core_digest ^ at_ps) * 64'h0000_0100_0000_01B3;
+      if (core_edges inside {1000, CORE_DIGEST_EDGES})
+        core_edge_at[core_edges] = at_ps;
+    endfunction
+
+    // High phases of exactly 2 ns, low phases of 2 ns or stretched
+    static function automatic void fabric_edge_made(input longint planned_ps);
+      longint at_ps = now_ps();
+      if (at_ps != planned_ps)
+        fail($sformatf("fabric edge %0d at %0d ps, planned for %0d ps", fabric_edges, at_ps, planned_ps));
+      if (fabric_edges > 1 && fabric_clk && at_ps - fabric_last_ps < FABRIC_HALF_PS)
+        fail($sformatf("fabric low phase of %0d ps", at_ps - fabric_last_ps));
+      if (!fabric_clk && at_ps - fabric_last_ps != FABRIC_HALF_PS)
+        fail($sformatf("fabric high phase of %0d ps", at_ps - fabric_last_ps));
+      fabric_last_ps = at_ps;
+      if (fabric_edges <= FABRIC_DIGEST_EDGES)
+        fabric_digest = (fabric_digest ^ at_ps) * 64'h0000_0100_0000_01B3;
+      if (fabric_edges inside {10000, FABRIC_DIGEST_EDGES})
+        fabric_edge_at[fabric_edges] = at_ps;
+    endfunction
+
+    // Waits out the work of a rising core edge in this time step, monitor
+    // and drivers, nonblocking assignments included
+    static task automatic after_core_edge();
+      longint now   = now_ps();
+      longint index = core_rise_at(now);
+      if (core_edge_ps(index) == now)
+        wait (core_edge_done >= index);
+    endtask
+
+    // The same for a rising fabric edge and the bus master
+    static task automatic after_bus_edge();
+      longint now = now_ps();
+      longint index;
+      if (fabric_rise_ps == now)
+        index = fabric_edges + 1;
+      else if (fabric_clk && fabric_last_ps == now)
+        index = fabric_edges;
+      else
+        return;
+      wait (bus_edge_done >= index);
+    endtask
+
+    // Moves the next rising fabric edge to offset_ps after a rising core edge
+    static task automatic fabric_phase_set(input int offset_ps);
+      longint index;
+      longint target;
+      if (offset_ps < 0 || offset_ps >= core_period_ps()) begin
+        fail($sformatf("fabric phase of %0d ps outside 0 to %0d ps", offset_ps, core_period_ps() - 1));
+        return;
+      end
+      index  = core_rise_at(fabric_rise_ps);
+      target = core_edge_ps(index) + offset_ps;
+      if (target < fabric_rise_ps)
+        target = core_edge_ps(index + 2) + offset_ps;
+      fabric_stretch(target - fabric_rise_ps);
+    endtask
+
+    // ==========================================================================
     // Register access
     // ==========================================================================
 
     static task automatic core_cycles(input int count);
       repeat (count) @(posedge core_clk);
+      after_core_edge();
     endtask
 
+    // Returns at the fall before the last of count (2 or more) rising edges,
+    // so that a transfer asked for next starts at that edge
     static task automatic fabric_cycles(input int count);
-      repeat (count) @(posedge fabric_clk);
+      repeat (count - 1) @(posedge fabric_clk);
+      @(negedge fabric_clk);
+      after_core_edge();
     endtask
 
     static task automatic read_status(output logic [31:0] status);
@@ -1539,15 +1759,25 @@ module nbms_tb;
     endfunction
 
     static task automatic traffic_process();
+      logic [31:0] vec;
+      logic [4:0]  coef;
       while (traffic_on) begin
         @(negedge core_clk);
+
+        // After the bus master, which draws from the same random source
+        after_bus_edge();
         if (!traffic_on)
           break;
         for (int port = 0; port < PORTS; port++) begin
-          if (write_queue[port].size() < 2 && random_below(100) < 2 * traffic_write_percent)
-            push_write(port, traffic_address(), traffic_coef(), random_vector());
-          if (read_queue[port].size() < 2 && random_below(100) < 2 * (100 - traffic_write_percent))
-            push_read(port, traffic_address(), traffic_coef());
+          if (write_queue[port].size() < 2 && random_below(100) < 2 * traffic_write_percent) begin
+            vec  = random_vector();
+            coef = traffic_coef();
+            push_write(port, traffic_address(), coef, vec);
+          end
+          if (read_queue[port].size() < 2 && random_below(100) < 2 * (100 - traffic_write_percent)) begin
+            coef = traffic_coef();
+            push_read(port, traffic_address(), coef);
+          end
         end
       end
     endtask
@@ -1581,7 +1811,7 @@ module nbms_tb;
       for (int round = 0; round < SWEEP_ROUNDS; round++)
         for (int port = 0; port < PORTS; port++)
           if (writes)
-            push_write(port, port + 8 * round, random_coef(), random_vector());
+            push_random_write(port, port + 8 * round);
           else
             push_read(port, port + 8 * round, random_coef());
       measuring = !writes;
@@ -1613,7 +1843,7 @@ module nbms_tb;
       start    = longint'(cycle) + 3;
       write_id = new_tag();
       read_id  = new_tag();
-      push_write(write_port, symbol, random_coef(), random_vector(), start, write_id);
+      push_random_write(write_port, symbol, start, write_id);
       push_read(read_port, symbol, random_coef(), start + spacing, read_id);
       drain();
       latency = tag_latency.exists(read_id) ? tag_latency[read_id] : -1;
@@ -1811,6 +2041,248 @@ module nbms_tb;
     endtask
 
     // ==========================================================================
+    // Edge record of the reset trials
+    // ==========================================================================
+
+    static function automatic void record_start();
+      core_rises.delete();
+      fabric_rises.delete();
+      fabric_reset_at.delete();
+      pin_fall_ps = -1;
+      pin_rise_ps = -1;
+      edge_record = 1'b1;
+    endfunction
+
+    // Last recorded core edge at or before a time, -1 if none
+    static function automatic int core_at_or_before(input longint time_ps);
+      int index;
+      index = -1;
+      foreach (core_rises[i])
+        if (core_rises[i] <= time_ps)
+          index = i;
+      return index;
+    endfunction
+
+    static function automatic longint core_rise(input int index);
+      if (index < 0 || index >= core_rises.size()) begin
+        fail($sformatf("core edge %0d asked of a record of %0d edges", index, core_rises.size()));
+        return 0;
+      end
+      return core_rises[index];
+    endfunction
+
+    // C(k) and R(k) of the trial in hand
+    static function automatic longint edge_c(input int k);
+      return core_rise(trial_c0 + k);
+    endfunction
+
+    static function automatic longint edge_r(input int k);
+      return core_rise(trial_r1 + k - 1);
+    endfunction
+
+    // The k-th core edge after a time
+    static function automatic longint core_after(input longint time_ps, input int k = 1);
+      return core_rise(core_at_or_before(time_ps) + k);
+    endfunction
+
+    static function automatic longint fabric_after(input longint time_ps);
+      foreach (fabric_rises[i])
+        if (fabric_rises[i] > time_ps)
+          return fabric_rises[i];
+      fail($sformatf("no fabric edge recorded after %0d ps", time_ps));
+      return 0;
+    endfunction
+
+    // Whether a fabric edge lies after low and at or before high
+    static function automatic bit fabric_between(input longint low, input longint high);
+      foreach (fabric_rises[i])
+        if (fabric_rises[i] > low && fabric_rises[i] <= high)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // W from the address phase of the write, then C0, n, F1, R1, X and Y
+    static function automatic void measure_trial(input longint address_ps);
+      trial_w  = fabric_after(address_ps);
+      trial_c0 = core_at_or_before(trial_w);
+      trial_f1 = fabric_after(edge_c(4));
+      trial_n  = (pin_fall_ps < 0) ? 0 : core_at_or_before(pin_fall_ps - 1) - trial_c0;
+      trial_r1 = (pin_rise_ps < 0) ? 0 : core_at_or_before(pin_rise_ps) + 1;
+      trial_x  = -1;
+      trial_y  = -1;
+      foreach (fabric_rises[i])
+        if (fabric_reset_at[i]) begin
+          if (trial_x < 0)
+            trial_x = fabric_rises[i];
+          trial_y = fabric_rises[i];
+        end
+      if (pin_fall_ps >= 0 && core_at_or_before(pin_fall_ps) != core_at_or_before(pin_fall_ps - 1))
+        fail($sformatf("core reset pin fell on a core edge at %0d ps", pin_fall_ps));
+      if (pin_rise_ps >= 0 && core_at_or_before(pin_rise_ps) != core_at_or_before(pin_rise_ps - 1))
+        fail($sformatf("core reset pin rose on a core edge at %0d ps", pin_rise_ps));
+    endfunction
+
+    // Closest approach of a fabric edge to a core edge between two times
+    static function automatic longint closest_edges(input longint low, input longint high);
+      longint closest;
+      longint distance;
+      closest = 1000000;
+      foreach (fabric_rises[i])
+        if (fabric_rises[i] >= low && fabric_rises[i] <= high)
+          foreach (core_rises[j]) begin
+            distance = fabric_rises[i] - core_rises[j];
+            if (distance < 0)
+              distance = -distance;
+            if (distance < closest)
+              closest = distance;
+          end
+      return closest;
+    endfunction
+
+    // A bit that rises in the core at rise_ps and stays set raises
+    // IRQ_STATUS.ERROR after the last fabric reset edge when the fabric sees
+    // it clear and then set at two edges out of reset. The fabric sees the
+    // core as it stood just before 8 ns ahead of its edge, and the history
+    // after a reset edge is all ones.
+    static function automatic bit rise_after_reset(input longint rise_ps);
+      for (int i = 1; i < fabric_rises.size(); i++)
+        if (fabric_rises[i] > trial_y && !fabric_reset_at[i] && !fabric_reset_at[i - 1] &&
+            rise_ps < fabric_rises[i] - 8000 && !(rise_ps < fabric_rises[i - 1] - 8000))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // DONE after the last fabric reset edge: two successive edges out of
+    // reset, the first seeing the phase running and the second ended
+    static function automatic bit done_after_reset(input longint start_ps, input longint end_ps);
+      longint first;
+      longint second;
+      for (int i = 1; i < fabric_rises.size(); i++) begin
+        first  = fabric_rises[i - 1] - 8000;
+        second = fabric_rises[i] - 8000;
+        if (fabric_rises[i - 1] > trial_y && !fabric_reset_at[i - 1] && !fabric_reset_at[i] &&
+            start_ps < first && !(end_ps < first) && end_ps < second)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Phase of sweep point step: spread over one core period, then moved in
+    // 10 ps steps until no fabric edge of the trial comes within 10 ps of a
+    // core edge C(-6) to C(last_edge)
+    static function automatic int sweep_phase(input int step, input int steps, input int last_edge);
+      real period;
+      real phase;
+      real clash;
+      bit  clear;
+      period = real'(period_fs) / 1000.0;
+      for (int shift = 0; shift < 40; shift++) begin
+        phase = (step + 0.5) * period / steps + ((shift % 2 == 1) ? -10.0 : 10.0) * ((shift + 1) / 2);
+        clear = (phase >= 10.0 && phase <= period - 10.0);
+        for (int m = -6; m <= last_edge && clear; m++) begin
+          clash = m * period - 4000.0 * $floor(m * period / 4000.0);
+          if (phase - clash < 10.0 && clash - phase < 10.0)
+            clear = 1'b0;
+        end
+        if (clear)
+          return int'(phase);
+      end
+      fail($sformatf("no clear phase for sweep point %0d of %0d", step, steps));
+      return int'((step + 0.5) * period / steps);
+    endfunction
+
+    // Sets the fabric clock so that a write started at the next rising
+    // fabric edge ends its wait state phase_ps after a core edge, or leaves
+    // it free for a negative phase, and returns that edge (W). Core edges lie
+    // whole picoseconds apart, so W may land 1 ps off the phase asked for.
+    // The task returns at a falling fabric edge.
+    static task automatic place_write(input int phase_ps, output longint w);
+      longint index;
+      longint target;
+      longint offset;
+      longint placed;
+      @(negedge fabric_clk);
+      if (phase_ps >= 0) begin
+        index = core_rise_at(fabric_rise_ps + 12000);
+        forever begin
+          target = core_edge_ps(index) + phase_ps - 12000;
+          offset = target - core_edge_ps(core_rise_at(target));
+          if (offset < core_period_ps())
+            break;
+          index += 2;
+        end
+        fabric_phase_set(int'(offset));
+        placed = fabric_rise_ps + 12000 - core_edge_ps(core_rise_at(fabric_rise_ps + 12000));
+        if (placed - phase_ps > 2 || phase_ps - placed > 2)
+          fail($sformatf("fabric phase %0d ps placed W %0d ps after a core edge, %0d ps planned", offset, placed, phase_ps));
+        @(posedge fabric_clk);
+        @(negedge fabric_clk);
+      end
+      w = fabric_rise_ps + 8000;
+    endtask
+
+    // Falling core edge after the rising edge at a given time
+    static task automatic fall_after_core_edge(input longint time_ps);
+      if (now_ps() >= time_ps)
+        fail($sformatf("core edge at %0d ps already passed at %0d ps", time_ps, now_ps()));
+      while (now_ps() < time_ps)
+        @(posedge core_clk);
+      @(negedge core_clk);
+    endtask
+
+    // The core reset pin falls 0.37 ns after C(fall_edge) and rises 0.41 ns
+    // after C(fall_edge + hold), for a write whose wait state ends at W. The
+    // request is set between edges, so the pin process sees it at the next
+    // edge whatever the order of processes.
+    static task automatic pin_around(input longint w, input int fall_edge, input int hold);
+      longint index;
+      index = core_rise_at(w);
+      fall_after_core_edge(core_edge_ps(index + 2 * (fall_edge - 1)));
+      reset_request = 1'b0;
+      fall_after_core_edge(core_edge_ps(index + 2 * (fall_edge + hold - 1)));
+      reset_request = 1'b1;
+      wait (core_rst_n === 1'b1);
+    endtask
+
+    // ahb_hresetn low at fabric edges first to last, counted from the
+    // master's first edge (0), which follows the caller's falling edge
+    static task automatic fabric_reset_edges(input int first, input int last);
+      int passed;
+      passed = -1;
+      while (passed < first - 2) begin
+        @(posedge fabric_clk);
+        passed++;
+      end
+      if (passed >= 0)
+        @(negedge fabric_clk);
+      drive_hresetn = 1'b0;
+      while (passed < last - 1) begin
+        @(posedge fabric_clk);
+        passed++;
+      end
+      @(negedge fabric_clk);
+      drive_hresetn = 1'b1;
+    endtask
+
+    static function automatic logic [2:0] phase_of(input int code);
+      case (code)
+        CMD_CLEAR:  return 3'b001;
+        CMD_DETECT: return 3'b010;
+        CMD_DECODE: return 3'b100;
+        default:    return 3'b000;
+      endcase
+    endfunction
+
+    static function automatic string outcome_name(input int outcome);
+      case (outcome)
+        OUTCOME_ACTED:   return "acted";
+        OUTCOME_DROPPED: return "dropped";
+        OUTCOME_BOTH:    return "acted and dropped";
+        default:         return "neither";
+      endcase
+    endfunction
+
+    // ==========================================================================
     // Start-up and resets
     // ==========================================================================
 
@@ -1830,9 +2302,11 @@ module nbms_tb;
       dec_closed = 1'b1;
       det_closed = 1'b1;
 
-      // Both resets from the start
-      core_cycles(4);
-      checks_enabled = 1'b1;
+      // Both resets from the start, checks from the fourth core edge on
+      core_cycles(3);
+      @(negedge core_clk);
+      checks_enabled <= 1'b1;
+      core_cycles(1);
       fabric_cycles(4);
       @(negedge fabric_clk);
       drive_hresetn = 1'b1;
@@ -1843,7 +2317,6 @@ module nbms_tb;
 
     // The reset has reached the ports: whatever is in flight is dropped
     static function automatic void core_reset_fell();
-      ready_seen_at_fall = ready_seen;
       model_core_reset();
       rule_reset();
       dec_closed     = 1'b1;
@@ -1852,15 +2325,16 @@ module nbms_tb;
     endfunction
 
     // The pin falls fall_offset_ns after the next core edge, and the task
-    // returns once the ports are closed
+    // returns once the ports are closed. A request made in the time step of
+    // an edge is taken at the edge after it.
     static task automatic core_reset_assert();
-      reset_request = 1'b0;
+      reset_request <= 1'b0;
       wait (core_rst_n === 1'b0 && reset_at_ports);
       #0.1;
     endtask
 
     static task automatic core_reset_release();
-      reset_request = 1'b1;
+      reset_request <= 1'b1;
       wait (core_rst_n === 1'b1);
     endtask
 
@@ -1922,7 +2396,7 @@ module nbms_tb;
       wait_decoder_open();
       @(negedge core_clk);
       for (int i = 0; i < 4; i++) begin
-        push_write(i, short_length - 2 + i, random_coef(), random_vector());
+        push_random_write(i, short_length - 2 + i);
         tags[i] = new_tag();
       end
       core_cycles(12);
@@ -1938,7 +2412,7 @@ module nbms_tb;
           fail($sformatf("read of symbol %0d inside the codeword returned EMPTY", short_length - 2 + i));
       for (int round = 0; round < 64; round++)
         for (int port = 0; port < PORTS; port++) begin
-          push_write(port, short_length - 256 + 8 * (round % 32) + port, random_coef(), random_vector());
+          push_random_write(port, short_length - 256 + 8 * (round % 32) + port);
           push_read(port, short_length - 256 + 8 * ((round + 7) % 32) + port, random_coef());
         end
       stop_decode();
@@ -2001,8 +2475,8 @@ module nbms_tb;
         core_cycles(12);
         @(negedge core_clk);
         start = longint'(cycle) + 3;
-        push_write(2, symbol, random_coef(), random_vector(), start);
-        push_write(5, symbol + 4096, random_coef(), random_vector(), start + spacing);
+        push_random_write(2, symbol, start);
+        push_random_write(5, symbol + 4096, start + spacing);
         push_read(1, symbol, random_coef(), start + spacing + 1);
         push_read(3, symbol + 4096, random_coef(), start + spacing + 1);
         drain();
@@ -2033,29 +2507,29 @@ module nbms_tb;
       start = longint'(cycle) + 3;
       case (pattern)
         0: begin
-          push_write(ports[0], s0, random_coef(), random_vector(), start);
+          push_random_write(ports[0], s0, start);
           push_read(ports[1], s0, random_coef(), start + distance);
         end
         1: begin
-          push_write(ports[0], s0, random_coef(), random_vector(), start);
-          push_write(ports[1], s0, random_coef(), random_vector(), start + distance);
+          push_random_write(ports[0], s0, start);
+          push_random_write(ports[1], s0, start + distance);
           push_read(ports[2], s0, random_coef(), start + distance + 1);
         end
         2: begin
-          push_write(ports[0], s0, random_coef(), random_vector(), start);
-          push_write(ports[1], s1, random_coef(), random_vector(), start + distance);
+          push_random_write(ports[0], s0, start);
+          push_random_write(ports[1], s1, start + distance);
           push_read(ports[2], s0, random_coef(), start + distance + 1);
           push_read(ports[3], s1, random_coef(), start + distance + 1);
         end
         3: begin
           push_read(ports[0], s0, random_coef(), start);
-          push_write(ports[1], s0, random_coef(), random_vector(), start + distance);
+          push_random_write(ports[1], s0, start + distance);
           push_read(ports[2], s0, random_coef(), start + distance);
         end
         default: begin
-          push_write(ports[0], s0, random_coef(), random_vector(), start);
+          push_random_write(ports[0], s0, start);
           push_read(ports[1], s1, random_coef(), start + distance);
-          push_write(ports[2], s1, random_coef(), random_vector(), start + distance);
+          push_random_write(ports[2], s1, start + distance);
           push_read(ports[3], s0, random_coef(), start + distance + 2);
         end
       endcase
@@ -2132,11 +2606,14 @@ module nbms_tb;
     endtask
 
     static task automatic test_contention();
-      int lane;
-      int s0;
-      int s1;
-      longint start;
-      longint port_time;
+      int          lane;
+      int          s0;
+      int          s1;
+      longint      start;
+      longint      port_time;
+      longint      at_edge;
+      logic [31:0] vec;
+      logic [4:0]  coef;
 
       run_clear();
       run_detect(1, 1);
@@ -2167,9 +2644,16 @@ module nbms_tb;
         drain();
         @(negedge core_clk);
         start = longint'(cycle) + 3;
+
+        // Random arguments one a statement, the last argument first
         for (int port = 0; port < PORTS; port++) begin
-          push_write(port, hot_symbols[random_below(3)], random_coef(), random_vector(), start + random_below(2));
-          push_read(port, hot_symbols[random_below(3)], random_coef(), start + random_below(3));
+          at_edge = start + random_below(2);
+          vec     = random_vector();
+          coef    = random_coef();
+          push_write(port, hot_symbols[random_below(3)], coef, vec, at_edge);
+          at_edge = start + random_below(3);
+          coef    = random_coef();
+          push_read(port, hot_symbols[random_below(3)], coef, at_edge);
         end
       end
 
@@ -2181,12 +2665,15 @@ module nbms_tb;
         port_time = start + random_below(4);
         for (int i = 0; i < 120; i++) begin
           port_time += 1 + random_below(20);
-          push_write(port, hot_symbols[random_below(hot_symbols.size())], random_coef(), random_vector(), port_time);
+          vec        = random_vector();
+          coef       = random_coef();
+          push_write(port, hot_symbols[random_below(hot_symbols.size())], coef, vec, port_time);
         end
         port_time = start + random_below(4);
         for (int i = 0; i < 120; i++) begin
           port_time += 1 + random_below(20);
-          push_read(port, hot_symbols[random_below(hot_symbols.size())], random_coef(), port_time);
+          coef       = random_coef();
+          push_read(port, hot_symbols[random_below(hot_symbols.size())], coef, port_time);
         end
       end
       drain();
@@ -2203,7 +2690,8 @@ module nbms_tb;
     // ==========================================================================
 
     static task automatic test_random();
-      int short_length;
+      int         short_length;
+      logic [4:0] coef;
 
       run_clear();
       run_detect(1, 1);
@@ -2247,8 +2735,10 @@ module nbms_tb;
       // Read across the end of the short pass
       write_length(MAX_LEN);
       start_decode();
-      for (int symbol = short_length - 100; symbol < short_length + 100; symbol++)
-        push_read(random_below(PORTS), symbol, random_coef());
+      for (int symbol = short_length - 100; symbol < short_length + 100; symbol++) begin
+        coef = random_coef();
+        push_read(random_below(PORTS), symbol, coef);
+      end
       stop_decode();
 
       // Detector output against the final E
@@ -2272,7 +2762,7 @@ module nbms_tb;
       for (int round = 0; round < 200; round++)
         for (int port = 0; port < PORTS; port++)
           if (port < PORTS / 2)
-            push_write(port, base + port + 8 * (round % 128), random_coef(), random_vector());
+            push_random_write(port, base + port + 8 * (round % 128));
           else
             push_read(port, base + port + 8 * (round % 128), random_coef());
       core_cycles(150);
@@ -2301,6 +2791,7 @@ module nbms_tb;
 
     static task automatic test_core_reset();
       logic [31:0] status;
+      logic [4:0]  coef;
       int          accepted_before;
       real         fractions [5] = '{0.06, 0.27, 0.5, 0.73, 0.94};
 
@@ -2327,7 +2818,7 @@ module nbms_tb;
 
       // Held requests so that an access stands in the first cycle after release
       push_read(0, 77, random_coef());
-      push_write(1, 78, random_coef(), random_vector());
+      push_random_write(1, 78);
       push_read(7, 78, random_coef());
 
       // The fabric runs on
@@ -2336,12 +2827,12 @@ module nbms_tb;
       ahb_expect(REG_LENGTH, 32'(MAX_LEN));
       core_cycles(10);
       core_reset_release();
+      accepted_before = handshake_total;
       @(posedge core_clk);
       if (dec_rd_valid[0] !== 1'b1 || dec_wr_valid[1] !== 1'b1)
         fail("no decoder request stands in the first cycle after the core reset");
 
       // Ports stay closed in IDLE
-      accepted_before = handshake_total;
       core_cycles(40);
       wait_status(32'hFFFF_FFFF, 32'd0, 20, "STATUS idle and clean after the core reset");
       if (handshake_total != accepted_before)
@@ -2391,8 +2882,10 @@ module nbms_tb;
       // The held detector beat opens the next pass
       run_detect(1, 1);
       start_decode();
-      for (int i = 0; i < 512; i++)
-        push_read(i % PORTS, random_below(MAX_LEN), random_coef());
+      for (int i = 0; i < 512; i++) begin
+        coef = random_coef();
+        push_read(i % PORTS, random_below(MAX_LEN), coef);
+      end
       stop_decode();
 
       // Test mode hands the reset to the pin
@@ -2429,6 +2922,7 @@ module nbms_tb;
       int accepted_before;
       @(negedge fabric_clk);
       drive_hresetn = 1'b0;
+      after_core_edge();
       accepted_before = handshake_total;
       repeat (2)
         @(posedge fabric_clk);
@@ -2437,6 +2931,7 @@ module nbms_tb;
         if (irq !== 1'b0)
           fail("irq high during the fabric reset");
       end
+      after_core_edge();
       accepted_in_reset = handshake_total - accepted_before;
 
       // Release and put the transfer on the bus at the same edge
@@ -2469,6 +2964,9 @@ module nbms_tb;
       if (irq !== 1'b1)
         fail("irq not raised by the error before the fabric reset");
 
+      // Traffic from the second fabric edge on
+      @(posedge fabric_clk);
+      after_core_edge();
       idle_permille = 50;
       traffic_start(0, 2048);
       core_cycles(200);
@@ -2506,58 +3004,160 @@ module nbms_tb;
     // Test: core reset inside a command handshake
     // ==========================================================================
 
-    // The pin falls just after the (offset + 1)th core edge that follows
-    // the first data-phase edge of the command write, the earliest edge at
-    // which the write can be registered
-    static task automatic command_reset_trial(input int code, input int offset);
-      logic [31:0] status;
+    // A command written while the core reset pin falls after C(fall_edge),
+    // the n of the trial. The pin is held low up to C(fall_edge + hold). A
+    // phase of 0 or more places W that many picoseconds after C0, and a
+    // negative one leaves the fabric clock as it runs.
+    static task automatic command_reset_trial(input int code, input int fall_edge, input int phase_ps, input int hold,
+                                              output int outcome, output int expected);
+      logic [31:0] status     [$];
+      longint      address_ps [$];
+      logic [31:0] final_status;
+      logic [31:0] irq_status;
+      logic [3:0]  sticky_before;
+      logic [2:0]  expect_phase;
+      logic [3:0]  expect_sticky;
+      bit          expect_core_reset;
+      bit          cleared;
+      bit          taken;
       bit          acted;
+      bit          exception;
+      bit          dropped;
+      longint      w;
+      longint      seen_ps;
+      longint      closest;
+      int          reads;
+      int          errors_before;
+      string       trial;
 
       wait_idle();
-      clear_errors();
+
+      // A sticky error for the reset to clear
+      command(CMD_STOP);
+      wait_status(ST_PENDING | ST_ERR_CMD, ST_ERR_CMD, 40, "ERR_CMD after STOP in IDLE");
+      sticky_cmd = 1'b1;
       clear_irq_status();
-      ready_seen = 1'b0;
-      dec_closed = (code != CMD_DECODE);
-      wait_status(ST_PENDING, 32'd0, 100, "CMD_PENDING to clear");
+      sticky_before = {sticky_dropped, sticky_cmd, sticky_addr, sticky_coef};
+      ready_seen    = 1'b0;
+      dec_closed    = (code != CMD_DECODE);
+
+      // Write, then STATUS reads back to back past the end of the handshake
+      reads = int'(((fall_edge + hold + 8) * period_ns + 48.0) / 4.0) + 2;
       ahb_add(1'b1, REG_COMMAND, code);
+      for (int i = 0; i < reads; i++)
+        ahb_add(1'b0, REG_STATUS);
+      place_write(phase_ps, w);
+      record_start();
       fork
         ahb_run();
-        begin
-          wait (ahb_data_index == 0);
-          @(posedge fabric_clk);
-          repeat (offset) @(posedge core_clk);
-          core_reset_assert();
-        end
+        pin_around(w, fall_edge, hold);
       join
-      acted = ready_seen_at_fall;
-      core_cycles(12);
-      core_reset_release();
-
-      // Nothing may act after the release
-      for (int i = 0; i < 60; i++) begin
-        read_status(status);
-        if ((status & ST_PHASES) !== 32'd0) begin
-          fail($sformatf("command %0d acted after the core reset (offset %0d), STATUS %h", code, offset, status));
-          break;
-        end
+      for (int i = 0; i <= reads; i++) begin
+        status.push_back(ahb_result[i]);
+        address_ps.push_back(ahb_address_ps[i]);
       end
+
+      // Final state
       wait_status(ST_PENDING | ST_CORE_RESET, 32'd0, 20, "the command handshake to close");
-      read_status(status);
-      note($sformatf("command %0d, reset %0d cycles after the write: seen acting %0b, CMD_DROPPED %0b",
-                     code, offset, acted, status[11]));
-      if (offset <= 1 && status[11] !== 1'b1)
-        fail($sformatf("command %0d dropped by a reset %0d cycles after its write, CMD_DROPPED clear", code, offset));
-      if (offset <= 1 && acted)
-        fail($sformatf("command %0d acted before its synchronisation (offset %0d)", code, offset));
-      if (offset >= 300 && code == CMD_DECODE && !acted)
-        fail("DECODE did not act within 300 cycles");
-      if (offset >= 300 && status[11] !== 1'b0)
-        fail("CMD_DROPPED set for a command that had completed long before the reset");
-      sticky_dropped = status[11];
-      fabric_cycles(4);
-      ahb_read(REG_IRQ_STATUS, status);
-      if (status[1] !== sticky_dropped)
-        fail($sformatf("IRQ_STATUS.ERROR %0b with CMD_DROPPED %0b", status[1], sticky_dropped));
+      for (int i = 0; i < 3; i++) begin
+        read_status(final_status);
+        if ((final_status & (ST_PHASES | ST_PENDING | ST_CORE_RESET)) !== 32'd0)
+          fail($sformatf("command %0d, n = %0d: STATUS %h after the handshake closed", code, fall_edge, final_status));
+      end
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      edge_record = 1'b0;
+
+      // Edges, and the outcome that they give
+      measure_trial(address_ps[0]);
+      trial = $sformatf("command %0d at n = %0d, W %0d ps after C0", code, trial_n, trial_w - edge_c(0));
+      if (trial_w != w)
+        fail($sformatf("%s: the wait state ended at %0d ps, %0d ps planned", trial, trial_w, w));
+      if (trial_n != fall_edge)
+        fail($sformatf("%s: the pin fell after C%0d, after C%0d planned", trial, trial_n, fall_edge));
+      if (phase_ps >= 0) begin
+        closest = closest_edges(trial_w - 4000, edge_r(4) + 4000);
+        if (closest < 5)
+          fail($sformatf("%s: a fabric edge %0d ps from a core edge", trial, closest));
+      end
+      taken     = trial_n + 3 > 4;
+      acted     = taken && fabric_between(edge_c(4), edge_c(trial_n + 3));
+      exception = acted && edge_r(3) <= core_after(trial_f1 + 8000);
+      dropped   = !acted || exception;
+      expected  = exception ? OUTCOME_BOTH : (acted ? OUTCOME_ACTED : OUTCOME_DROPPED);
+
+      // Every read as the core stood just before 8 ns ahead of its address
+      // phase, up to the third read that fails
+      errors_before = error_count;
+      for (int i = 1; i <= reads && error_count < errors_before + 3; i++) begin
+        seen_ps           = address_ps[i] - 8000;
+        cleared           = edge_c(trial_n + 3) < seen_ps;
+        expect_core_reset = edge_c(trial_n + 2) < seen_ps && !(edge_r(2) < seen_ps);
+        expect_phase      = (taken && edge_c(4) < seen_ps && !cleared) ? phase_of(code) : 3'b000;
+        expect_sticky     = cleared ? 4'b0000 : sticky_before;
+        if (edge_r(4) < seen_ps)
+          expect_sticky[3] = dropped;
+        if (status[i][5] !== expect_core_reset || status[i][2:0] !== expect_phase || status[i][11:8] !== expect_sticky)
+          fail($sformatf("%s: read %0d at %0d ps gave STATUS %h, expected CORE_RESET %b, phase %b, error bits %b (C(n+2) %0d, C(n+3) %0d, R2 %0d, R4 %0d ps)",
+                         trial, i, address_ps[i], status[i], expect_core_reset, expect_phase, expect_sticky,
+                         edge_c(trial_n + 2), edge_c(trial_n + 3), edge_r(2), edge_r(4)));
+        if (i == 1 && status[i][4] !== 1'b1)
+          fail($sformatf("%s: CMD_PENDING clear in the read after the write", trial));
+        if (dropped && !exception && !(edge_r(4) < seen_ps) && status[i][4] !== 1'b1)
+          fail($sformatf("%s: CMD_PENDING clear in read %0d at %0d ps, before the acknowledge of R4 at %0d ps",
+                         trial, i, address_ps[i], edge_r(4)));
+        if (!exception && edge_r(2) < seen_ps && status[i][5:4] === 2'b00 && status[i][11] !== dropped)
+          fail($sformatf("%s: read %0d at %0d ps gave CMD_PENDING and CORE_RESET 0 with CMD_DROPPED %b, the final value is %b",
+                         trial, i, address_ps[i], status[i][11], dropped));
+      end
+
+      // Outcome at the registers
+      if (irq_status[0] && !final_status[11] && !irq_status[1])
+        outcome = OUTCOME_ACTED;
+      else if (!irq_status[0] && final_status[11] && irq_status[1])
+        outcome = OUTCOME_DROPPED;
+      else if (irq_status[0] && final_status[11])
+        outcome = OUTCOME_BOTH;
+      else
+        outcome = OUTCOME_NEITHER;
+      if (outcome != expected)
+        fail($sformatf("%s: %s at the registers (DONE %b, ERROR %b, CMD_DROPPED %b), the edges give %s (W %0d, C4 %0d, C5 %0d, C(n+3) %0d, F1 %0d, R3 %0d ps)",
+                       trial, outcome_name(outcome), irq_status[0], irq_status[1], final_status[11],
+                       outcome_name(expected), trial_w, edge_c(4), edge_c(5), edge_c(trial_n + 3), trial_f1, edge_r(3)));
+      if (irq_status[1] !== final_status[11])
+        fail($sformatf("%s: IRQ_STATUS.ERROR %b with CMD_DROPPED %b", trial, irq_status[1], final_status[11]));
+      if (final_status[10:8] !== 3'b000)
+        fail($sformatf("%s: error bits %b after the reset, none expected", trial, final_status[10:8]));
+      if (code == CMD_DECODE && trial_n <= 2 && ready_seen)
+        fail($sformatf("%s: decoder ready high, the ports close before the phase opens them", trial));
+      if (phase_ps < 0)
+        note($sformatf("%s: %s, CMD_DROPPED %0b", trial, outcome_name(outcome), final_status[11]));
+      sticky_coef    = 1'b0;
+      sticky_addr    = 1'b0;
+      sticky_cmd     = 1'b0;
+      sticky_dropped = final_status[11];
+      fabric_cycles(2);
+    endtask
+
+    // Outcome counts over the write's phase at each n from first to last
+    static task automatic command_reset_sweep(input string name, input int first, input int last, input int steps,
+                                              input int hold, output int both);
+      int outcome;
+      int expected;
+      int counts [4];
+      both = 0;
+      for (int n = first; n <= last; n++) begin
+        counts = '{0, 0, 0, 0};
+        for (int step = 0; step < steps; step++) begin
+          command_reset_trial(CMD_DECODE, n, sweep_phase(step, steps, n + hold + 9), hold, outcome, expected);
+          counts[outcome]++;
+        end
+        $display("%s n=%0d acted %0d dropped %0d%s%s", name, n, counts[OUTCOME_ACTED], counts[OUTCOME_DROPPED],
+                 pick(counts[OUTCOME_BOTH] > 0, $sformatf(" both %0d", counts[OUTCOME_BOTH]), ""),
+                 pick(counts[OUTCOME_NEITHER] > 0, $sformatf(" neither %0d", counts[OUTCOME_NEITHER]), ""));
+        if (n == 2 && (counts[OUTCOME_ACTED] == steps || counts[OUTCOME_DROPPED] == steps || counts[OUTCOME_BOTH] == steps))
+          fail($sformatf("%s n=2: one outcome over %0d phases, the phase decides it", name, steps));
+        both += counts[OUTCOME_BOTH];
+      end
     endtask
 
     static task automatic test_command_reset();
@@ -2565,11 +3165,14 @@ module nbms_tb;
       int          offsets [12] = '{0, 1, 2, 3, 4, 5, 6, 8, 12, 20, 40, 300};
       int          cleared;
       int          kept;
+      int          outcome;
+      int          expected;
+      int          both;
       bit          accepted;
 
-      // DECODE at several offsets
+      // DECODE at several offsets; the pin falls after C(offset + 1)
       foreach (offsets[i])
-        command_reset_trial(CMD_DECODE, offsets[i]);
+        command_reset_trial(CMD_DECODE, offsets[i] + 1, -1, 12, outcome, expected);
 
       // Commands while the core is in reset
       wait_idle();
@@ -2610,17 +3213,17 @@ module nbms_tb;
       run_detect(1, 1);
       start_decode();
       for (int symbol = 0; symbol < 2048; symbol++)
-        push_write(symbol % PORTS, symbol, random_coef(), random_vector());
+        push_random_write(symbol % PORTS, symbol);
       stop_decode();
 
-      command_reset_trial(CMD_CLEAR, 0);
+      command_reset_trial(CMD_CLEAR, 1, -1, 12, outcome, expected);
       start_decode();
       for (int symbol = 0; symbol < 2048; symbol++)
         push_read(symbol % PORTS, symbol, random_coef());
       stop_decode();
 
       model_clear_uncertain();
-      command_reset_trial(CMD_CLEAR, 40);
+      command_reset_trial(CMD_CLEAR, 41, -1, 12, outcome, expected);
       start_decode();
       for (int symbol = 0; symbol < 2048; symbol++)
         push_read(symbol % PORTS, symbol, random_coef());
@@ -2635,6 +3238,497 @@ module nbms_tb;
       note($sformatf("CLEAR cut by a reset after 40 cycles: %0d symbols cleared, %0d kept", cleared, kept));
       if (kept == 0)
         fail("CLEAR cut by a reset after 40 cycles cleared every symbol");
+
+      // The write's phase against the core clock, at n from -1 to 8
+      command_reset_sweep("SWEEP", -1, 8, 16, 12, both);
+      if (both != 0)
+        fail($sformatf("%0d commands both acted and dropped with the pin held for 12 cycles", both));
+
+      // Pin held for the minimum of 8 cycles
+      command_reset_sweep("SWEEP hold 8", 2, 5, 8, 8, both);
+      if (both == 0)
+        fail("no command both acted and dropped with the pin held for 8 cycles");
+    endtask
+
+    // ==========================================================================
+    // Test: clock edges and fabric phase
+    // ==========================================================================
+
+    static task automatic test_clocks();
+      int     period_ps = core_period_ps();
+      int     offset;
+      int     next_offset;
+      int     seen_offset;
+      longint rise_before;
+      longint stretch;
+      longint longest = 0;
+
+      // Free-running clocks up to the fabric digest edge
+      wait (fabric_edges >= 10000);
+
+      // Sixteen offsets over one core period, set while the fabric clock is
+      // high and while it is low
+      for (int step = 0; step < 16; step++) begin
+        offset = step * (period_ps - 1) / 15;
+        if (step % 2 == 0)
+          @(posedge fabric_clk);
+        else
+          @(negedge fabric_clk);
+        rise_before = fabric_rise_ps;
+        fabric_phase_set(offset);
+        stretch = fabric_rise_ps - rise_before;
+        if (stretch >= period_ps)
+          fail($sformatf("fabric phase %0d ps took a stretch of %0d ps", offset, stretch));
+        if (stretch > longest)
+          longest = stretch;
+        if (fabric_phase() != offset)
+          fail($sformatf("fabric phase %0d ps set, %0d ps planned", offset, fabric_phase()));
+
+        @(posedge fabric_clk);
+        seen_offset = int'(now_ps() - core_edge_ps(core_rise_at(now_ps())));
+        if (seen_offset != offset)
+          fail($sformatf("fabric phase %0d ps set, edge at %0d ps", offset, seen_offset));
+
+        // The following edge keeps the free-running spacing
+        next_offset = fabric_phase();
+        @(posedge fabric_clk);
+        seen_offset = int'(now_ps() - core_edge_ps(core_rise_at(now_ps())));
+        if (seen_offset != next_offset)
+          fail($sformatf("fabric edge after phase %0d ps at %0d ps, %0d ps planned", offset, seen_offset, next_offset));
+      end
+      note($sformatf("fabric phase set to 16 offsets from 0 to %0d ps, longest stretch %0d ps",
+                     period_ps - 1, longest));
+
+      wait (core_edges >= CORE_DIGEST_EDGES && fabric_edges >= FABRIC_DIGEST_EDGES);
+      $display("INFO  clock digest: period %0d fs, core edges 1000 at %0d ps and %0d at %0d ps, fabric edges 10000 at %0d ps and %0d at %0d ps",
+               period_fs, core_edge_at[1000], CORE_DIGEST_EDGES, core_edge_at[CORE_DIGEST_EDGES],
+               fabric_edge_at[10000], FABRIC_DIGEST_EDGES, fabric_edge_at[FABRIC_DIGEST_EDGES]);
+      $display("INFO  clock digest: hash of the core edges %h, of the fabric edges %h", core_digest, fabric_digest);
+    endtask
+
+    // ==========================================================================
+    // Test: resets across the command crossing
+    // ==========================================================================
+
+    // A DETECT written with LENGTH at 128, against a fabric reset of a given
+    // number of edges whose first edge is X = W + 4 * delay ns. Returns
+    // CMD_PENDING of the reads at Y + 4, Y + 8 and Y + 12 ns.
+    static task automatic fabric_command_trial(input int delay, input int edges, input int phase_ps,
+                                               output logic [2:0] pending, output bit acted);
+      logic [31:0] status [3];
+      longint      seen   [3];
+      logic [31:0] irq_status;
+      logic [2:0]  expected;
+      logic [2:0]  listed;
+      logic [2:0]  table_value [6] = '{3'b000, 3'b010, 3'b110, 3'b110, 3'b100, 3'b000};
+      longint      w;
+      longint      request_fall;
+      longint      acknowledge_fall;
+      longint      closest;
+      bit          acting;
+      bit          running;
+      int          last;
+      string       trial;
+
+      wait_idle();
+      write_length(128);
+      clear_irq_status();
+      acting = (delay > 0);
+      if (acting)
+        expect_detect(1, 1);
+
+      // Write, fillers over the reset edges, three reads
+      ahb_add(1'b1, REG_COMMAND, CMD_DETECT);
+      for (int i = 0; i < delay + edges - 1; i++)
+        ahb_add(1'b0, REG_STATUS, 0, 0, 1'b0, 0, 3'd2, HTRANS_IDLE);
+      ahb_add(1'b0, REG_STATUS);
+      ahb_add(1'b0, REG_STATUS);
+      ahb_add(1'b0, REG_STATUS);
+      last = delay + edges + 2;
+      place_write(phase_ps, w);
+      record_start();
+      fork
+        ahb_run();
+        fabric_reset_edges(2 + delay, 1 + delay + edges);
+      join
+      for (int i = 0; i < 3; i++) begin
+        status[i] = ahb_result[last - 2 + i];
+        seen[i]   = ahb_address_ps[last - 2 + i] - 8000;
+      end
+      measure_trial(ahb_address_ps[0]);
+      length_register = MAX_LEN;
+      trial = $sformatf("DETECT against a fabric reset at W + %0d ns, %0d edges, W %0d ps after C0", 4 * delay, edges,
+                        trial_w - edge_c(0));
+      if (trial_w != w || trial_x != trial_w + 4000 * delay || trial_y != trial_x + 4000 * (edges - 1))
+        fail($sformatf("%s: W %0d, X %0d, Y %0d ps", trial, trial_w, trial_x, trial_y));
+      if (seen[0] != trial_y - 4000)
+        fail($sformatf("%s: first read at %0d ps, Y + 4 ns expected", trial, seen[0] + 8000));
+      closest = closest_edges(trial_w - 4000, trial_y + 12000);
+      if (closest < 5)
+        fail($sformatf("%s: a fabric edge %0d ps from a core edge", trial, closest));
+
+      // The acknowledge rises at C4 and falls at the third core edge after
+      // the request falls, at X or at F1 + 8 ns
+      request_fall     = (trial_x < trial_f1 + 8000) ? trial_x : trial_f1 + 8000;
+      acknowledge_fall = core_after(request_fall, 3);
+      for (int i = 0; i < 3; i++) begin
+        expected[2 - i] = acting && edge_c(4) < seen[i] && !(acknowledge_fall < seen[i]);
+        running         = acting && edge_c(4) < seen[i];
+        pending[2 - i]  = status[i][4];
+        if (status[i][5:0] !== {1'b0, expected[2 - i], 1'b0, 1'b0, running, 1'b0})
+          fail($sformatf("%s: read at %0d ps gave STATUS %h, expected CMD_PENDING %b and DETECT %b (C4 %0d, acknowledge falls %0d ps)",
+                         trial, seen[i] + 8000, status[i], expected[2 - i], running, edge_c(4), acknowledge_fall));
+      end
+      if (edges == 1) begin
+        listed = table_value[(delay < 5) ? delay : 5];
+        if (listed !== expected)
+          fail($sformatf("%s: the acknowledge gives CMD_PENDING %b, the table %b", trial, expected, listed));
+      end
+
+      // The pass runs with the N of its write
+      wait_idle();
+      ahb_expect(REG_LENGTH, 32'(MAX_LEN));
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      edge_record = 1'b0;
+      acted = irq_status[0];
+      if (irq_status[1:0] !== {1'b0, acting})
+        fail($sformatf("%s: IRQ_STATUS %b, DONE %b expected", trial, irq_status[1:0], acting));
+    endtask
+
+    // A COMMAND written in the first transfer after a one-edge reset at
+    // X = W + 4 ns. CLEAR_ERRORS before the reset clears ERR_CMD, and the
+    // DECODE after it opens the decoder ports.
+    static task automatic fabric_new_command_trial(input int phase_ps);
+      logic [31:0] status;
+      longint      w;
+
+      wait_idle();
+      command(CMD_STOP);
+      wait_status(ST_PENDING | ST_ERR_CMD, ST_ERR_CMD, 40, "ERR_CMD after STOP in IDLE");
+      ahb_add(1'b1, REG_COMMAND, CMD_CLEAR_ERRORS);
+      ahb_add(1'b0, REG_STATUS, 0, 0, 1'b0, 0, 3'd2, HTRANS_IDLE);
+      ahb_add(1'b1, REG_COMMAND, CMD_DECODE);
+      decode_length = MAX_LEN;
+      dec_closed    = 1'b0;
+      place_write(phase_ps, w);
+      record_start();
+      fork
+        ahb_run();
+        fabric_reset_edges(3, 3);
+      join
+      measure_trial(ahb_address_ps[0]);
+      edge_record     = 1'b0;
+      length_register = MAX_LEN;
+      if (trial_x != trial_w + 4000 || trial_y != trial_x || ahb_address_ps[2] != trial_y + 4000)
+        fail($sformatf("new command after the reset: W %0d, X %0d, Y %0d, second address phase %0d ps", trial_w, trial_x,
+                       trial_y, ahb_address_ps[2]));
+      wait_status(ST_PENDING | ST_DECODE, ST_DECODE, 40, "the DECODE written after the fabric reset");
+      read_status(status);
+      if (status[11:8] !== 4'b0000)
+        fail($sformatf("new command after the reset at W + 4 ns, W %0d ps after C0: error bits %b, CLEAR_ERRORS before the reset left them",
+                       trial_w - edge_c(0), status[11:8]));
+      sticky_cmd     = 1'b0;
+      sticky_dropped = 1'b0;
+      stop_decode();
+    endtask
+
+    // A LENGTH write and one reset edge at a given edge from its address
+    // phase (-1 to 2); returns LENGTH as read back
+    static task automatic fabric_length_trial(input int at, input int phase_ps, output logic [31:0] length);
+      logic [31:0] value;
+      longint      w;
+
+      wait_idle();
+      value = 32'(2 * (100 + random_below(3000)));
+      for (int i = 0; i < 3; i++)
+        ahb_add(1'b0, REG_STATUS, 0, 0, 1'b0, 0, 3'd2, HTRANS_IDLE);
+      ahb_add(1'b1, REG_LENGTH, value, (at == 0) ? 4 : 0);
+      for (int i = 0; i < 3; i++)
+        ahb_add(1'b0, REG_STATUS, 0, 0, 1'b0, 0, 3'd2, HTRANS_IDLE);
+      place_write(phase_ps, w);
+      record_start();
+      fork
+        ahb_run();
+        fabric_reset_edges(4 + at, 4 + at);
+      join
+      edge_record = 1'b0;
+      if (trial_x_of_record() != ahb_address_ps[3] + 4000 * at)
+        fail($sformatf("LENGTH write at %0d ps, reset edge at %0d ps, %0d edges apart planned", ahb_address_ps[3],
+                       trial_x_of_record(), at));
+      ahb_read(REG_LENGTH, length);
+      length_register = (at < 0) ? int'(value) : MAX_LEN;
+      if (length !== 32'(length_register))
+        fail($sformatf("LENGTH %0d after a write of %0d with the reset edge %0d edges from its address phase, %0d expected",
+                       length, value, at, length_register));
+    endtask
+
+    static function automatic longint trial_x_of_record();
+      foreach (fabric_rises[i])
+        if (fabric_reset_at[i])
+          return fabric_rises[i];
+      return -1;
+    endfunction
+
+    // STOP in IDLE sets ERR_CMD at C4, against a one-edge reset at
+    // X = W + 4 * delay ns; returns IRQ_STATUS.ERROR after the reset
+    static task automatic fabric_error_history_trial(input int delay, input int phase_ps, output bit error);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      longint      w;
+      longint      write_ps;
+      bit          expected;
+      string       trial;
+
+      wait_idle();
+      clear_errors();
+      clear_irq_status();
+      ahb_add(1'b1, REG_COMMAND, CMD_STOP);
+      for (int i = 0; i < delay; i++)
+        ahb_add(1'b0, REG_STATUS, 0, 0, 1'b0, 0, 3'd2, HTRANS_IDLE);
+      place_write(phase_ps, w);
+      record_start();
+      fork
+        ahb_run();
+        fabric_reset_edges(2 + delay, 2 + delay);
+      join
+      write_ps = ahb_address_ps[0];
+      wait_status(ST_PENDING | ST_ERR_CMD, ST_ERR_CMD, 40, "ERR_CMD after the fabric reset");
+      fabric_cycles(4);
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      edge_record = 1'b0;
+      measure_trial(write_ps);
+      sticky_cmd = 1'b1;
+      trial    = $sformatf("STOP in IDLE against a fabric reset at W + %0d ns, W %0d ps after C0", 4 * delay,
+                           trial_w - edge_c(0));
+      expected = rise_after_reset(edge_c(4));
+      error    = irq_status[1];
+      if (trial_x != trial_w + 4000 * delay)
+        fail($sformatf("%s: reset edge at %0d ps", trial, trial_x));
+      if (irq_status[1] !== expected)
+        fail($sformatf("%s: IRQ_STATUS.ERROR %b, expected %b for ERR_CMD set at C4 %0d ps and the reset edge at %0d ps",
+                       trial, irq_status[1], expected, edge_c(4), trial_y));
+
+      // A bit that rises after the reset
+      clear_errors();
+      clear_irq_status();
+      command(CMD_STOP);
+      wait_status(ST_PENDING | ST_ERR_CMD, ST_ERR_CMD, 40, "ERR_CMD after STOP in IDLE");
+      sticky_cmd = 1'b1;
+      fabric_cycles(2);
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      if (irq_status[1] !== 1'b1)
+        fail($sformatf("%s: ERR_CMD rose after the reset and IRQ_STATUS.ERROR stayed clear", trial));
+      clear_irq_status();
+    endtask
+
+    // A DECODE written at W, the core reset pin falling after C(fall_edge)
+    // and held up to C(fall_edge + hold), and a fabric reset of a given
+    // number of edges from X = W + 4 * delay ns
+    static task automatic both_resets_trial(input int fall_edge, input int hold, input int delay, input int edges,
+                                            input int phase_ps, output int outcome, output int expected);
+      logic [31:0] status     [$];
+      longint      address_ps [$];
+      logic [31:0] final_status;
+      logic [31:0] irq_status;
+      logic [31:0] expect_status;
+      longint      w;
+      longint      write_ps;
+      longint      seen_ps;
+      longint      closest;
+      bit          taken;
+      bit          acted;
+      bit          exception;
+      bit          dropped;
+      bit          done;
+      string       trial;
+
+      wait_idle();
+      write_length(2048);
+      ahb_write(REG_IRQ_ENABLE, 32'h3);
+      clear_irq_status();
+      ready_seen    = 1'b0;
+      decode_length = 2048;
+      dec_closed    = (fall_edge < 2);
+
+      ahb_add(1'b1, REG_COMMAND, CMD_DECODE);
+      for (int i = 0; i < delay + edges - 1; i++)
+        ahb_add(1'b0, REG_STATUS, 0, 0, 1'b0, 0, 3'd2, HTRANS_IDLE);
+      place_write(phase_ps, w);
+      record_start();
+      fork
+        ahb_run();
+        fabric_reset_edges(2 + delay, 1 + delay + edges);
+        pin_around(w, fall_edge, hold);
+      join
+      write_ps        = ahb_address_ps[0];
+      length_register = MAX_LEN;
+
+      // STATUS reads once both resets are released
+      for (int i = 0; i < 16; i++)
+        ahb_add(1'b0, REG_STATUS);
+      ahb_run();
+      for (int i = 0; i < 16; i++) begin
+        status.push_back(ahb_result[i]);
+        address_ps.push_back(ahb_address_ps[i]);
+      end
+      wait_status(ST_PENDING | ST_CORE_RESET, 32'd0, 20, "the core reset and the handshake to clear");
+      read_status(final_status);
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      ahb_expect(REG_LENGTH, 32'(MAX_LEN));
+      ahb_expect(REG_IRQ_ENABLE, 32'd0);
+      edge_record = 1'b0;
+
+      // Edges and the outcome that they give
+      measure_trial(write_ps);
+      trial = $sformatf("DECODE against both resets, n = %0d, pin held to C%0d, X = W + %0d ns, %0d edges, W %0d ps after C0",
+                        trial_n, trial_n + hold, 4 * delay, edges, trial_w - edge_c(0));
+      if (trial_w != w || trial_n != fall_edge || trial_x != trial_w + 4000 * delay ||
+          trial_y != trial_x + 4000 * (edges - 1))
+        fail($sformatf("%s: W %0d, X %0d, Y %0d ps", trial, trial_w, trial_x, trial_y));
+      closest = closest_edges(trial_w - 4000, edge_r(4) + 4000);
+      if (closest < 5)
+        fail($sformatf("%s: a fabric edge %0d ps from a core edge", trial, closest));
+      taken     = trial_n + 3 > 4;
+      acted     = taken && fabric_between(edge_c(4), edge_c(trial_n + 3));
+      exception = acted && edge_r(3) <= core_after(trial_f1 + 8000);
+      dropped   = !(trial_x < edge_r(2)) && (!acted || exception);
+      done      = taken && done_after_reset(edge_c(4), edge_c(trial_n + 3));
+      expected  = dropped ? (done ? OUTCOME_BOTH : OUTCOME_DROPPED) : (done ? OUTCOME_ACTED : OUTCOME_NEITHER);
+
+      // Reads once CORE_RESET has cleared as the fabric sees it
+      foreach (status[i]) begin
+        seen_ps = address_ps[i] - 8000;
+        if (!(edge_r(2) < seen_ps) || address_ps[i] <= trial_y)
+          continue;
+        expect_status = (dropped && edge_r(4) < seen_ps) ? ST_CMD_DROPPED : 32'd0;
+        if (dropped ? ((status[i] & ~ST_PENDING) !== expect_status) : (status[i] !== expect_status))
+          fail($sformatf("%s: read at %0d ps gave STATUS %h, expected %h (R2 %0d, R4 %0d ps)", trial, address_ps[i],
+                         status[i], expect_status, edge_r(2), edge_r(4)));
+      end
+
+      if (final_status[11] && irq_status[0])
+        outcome = OUTCOME_BOTH;
+      else if (final_status[11])
+        outcome = OUTCOME_DROPPED;
+      else if (irq_status[0])
+        outcome = OUTCOME_ACTED;
+      else
+        outcome = OUTCOME_NEITHER;
+      if (outcome != expected || final_status !== (dropped ? ST_CMD_DROPPED : 32'd0))
+        fail($sformatf("%s: STATUS %h and IRQ_STATUS.DONE %b, the edges give CMD_DROPPED %b and DONE %b (C4 %0d, C(n+3) %0d, R2 %0d ps)",
+                       trial, final_status, irq_status[0], dropped, done, edge_c(4), edge_c(trial_n + 3), edge_r(2)));
+      if (trial_n < 2 && ready_seen)
+        fail($sformatf("%s: decoder ready high for a command the sequencer did not take", trial));
+      sticky_coef    = 1'b0;
+      sticky_addr    = 1'b0;
+      sticky_cmd     = 1'b0;
+      sticky_dropped = final_status[11];
+      clear_irq_status();
+    endtask
+
+    static task automatic test_reset_crossing();
+      logic [2:0]  pending;
+      logic [31:0] length;
+      int          patterns [8];
+      int          counts   [4];
+      int          outcome;
+      int          expected;
+      int          done_count;
+      int          kept;
+      int          raised;
+      int          best_delay;
+      int          best_hold;
+      real         period;
+      real         clash;
+      real         best;
+      bit          acted;
+      bit          error;
+      string       line;
+
+      run_clear();
+
+      // Command write against a fabric reset
+      for (int edges = 1; edges <= 2; edges++)
+        for (int delay = 0; delay <= 5; delay++) begin
+          patterns   = '{0, 0, 0, 0, 0, 0, 0, 0};
+          done_count = 0;
+          for (int step = 0; step < 8; step++) begin
+            fabric_command_trial(delay, edges, sweep_phase(step, 8, 40), pending, acted);
+            patterns[pending]++;
+            done_count += acted;
+          end
+          line = "";
+          for (int value = 0; value < 8; value++)
+            if (patterns[value] > 0)
+              line = {line, $sformatf(" %b x%0d", 3'(value), patterns[value])};
+          $display("CROSSING command X=W+%0d ns, %0d reset edge%s: CMD_PENDING%s, acted %0d of 8", 4 * delay, edges,
+                   pick(edges > 1, "s", ""), line, done_count);
+        end
+
+      // New command in the first transfer after a reset at W + 4 ns
+      for (int step = 0; step < 8; step++)
+        fabric_new_command_trial(sweep_phase(step, 8, 40));
+      $display("CROSSING new command after a reset at X=W+4 ns: taken at 8 phases");
+
+      // LENGTH write against a fabric reset
+      for (int at = -1; at <= 2; at++) begin
+        kept = 0;
+        for (int step = 0; step < 8; step++) begin
+          fabric_length_trial(at, sweep_phase(step, 8, 40), length);
+          kept += (length != 32'(MAX_LEN));
+        end
+        $display("CROSSING LENGTH write, reset edge %0d edges from its address phase: value kept %0d of 8", at, kept);
+      end
+
+      // Error history across a fabric reset
+      for (int delay = 1; delay <= 4; delay++) begin
+        raised = 0;
+        for (int step = 0; step < 8; step++) begin
+          fabric_error_history_trial(delay, sweep_phase(step, 8, 40), error);
+          raised += error;
+        end
+        $display("CROSSING error history, ERR_CMD set at C4, reset at X=W+%0d ns: IRQ_STATUS.ERROR set %0d of 8",
+                 4 * delay, raised);
+      end
+
+      // Fabric reset edge X against R2 at n = 1: the delay and hold that put
+      // R2 nearest the middle of a core period from X
+      period     = real'(period_fs) / 1000.0;
+      best       = 1.0e9;
+      best_delay = 3;
+      best_hold  = 10;
+      for (int delay = 3; delay <= 6; delay++) begin
+        int edges_to_r2;
+        edges_to_r2 = int'((4000.0 * delay + period / 2.0) / period);
+        clash       = edges_to_r2 * period - 4000.0 * delay;
+        if (edges_to_r2 - 3 >= 8 && (clash - period / 2.0) * (clash - period / 2.0) < best) begin
+          best       = (clash - period / 2.0) * (clash - period / 2.0);
+          best_delay = delay;
+          best_hold  = edges_to_r2 - 3;
+        end
+      end
+
+      // Both resets
+      both_resets_sweep("n=1, X=W+4 ns, 2 edges, fabric released first", 1, 12, 1, 2);
+      both_resets_sweep("n=1, X=W+4 ns, 5 edges, core released first", 1, 8, 1, 5);
+      both_resets_sweep($sformatf("n=1, X=W+%0d ns near R2, 1 edge, core released first", 4 * best_delay), 1,
+                        best_hold, best_delay, 1);
+      both_resets_sweep("n=30, X=W+4 ns, 2 edges, fabric released first", 30, 12, 1, 2);
+      both_resets_sweep("n=30, X=W+4 ns, 14 edges, core released first", 30, 12, 1, 14);
+    endtask
+
+    static task automatic both_resets_sweep(input string name, input int fall_edge, input int hold, input int delay,
+                                            input int edges);
+      int counts [4];
+      int outcome;
+      int expected;
+      counts = '{0, 0, 0, 0};
+      for (int step = 0; step < 8; step++) begin
+        both_resets_trial(fall_edge, hold, delay, edges, sweep_phase(step, 8, fall_edge + hold + 9), outcome, expected);
+        counts[outcome]++;
+      end
+      $display("BOTH %s: DONE %0d, CMD_DROPPED %0d, both %0d, neither %0d", name, counts[OUTCOME_ACTED],
+               counts[OUTCOME_DROPPED], counts[OUTCOME_BOTH], counts[OUTCOME_NEITHER]);
     endtask
 
     // ==========================================================================
@@ -2829,6 +3923,7 @@ module nbms_tb;
       int tags [6];
       int uncontended;
       logic [31:0] status;
+      logic [31:0] vec;
 
       run_clear();
       write_length(4096);
@@ -2891,7 +3986,8 @@ module nbms_tb;
       // Writes at the edge of the codeword
       @(negedge core_clk);
       for (int port = 0; port < PORTS; port++) begin
-        push_write(port, error_length - 4 + port, (port % 3 == 0) ? 5'd0 : random_coef(), random_vector());
+        vec = random_vector();
+        push_write(port, error_length - 4 + port, (port % 3 == 0) ? 5'd0 : random_coef(), vec);
         push_read(port, error_length - 4 + port, random_coef());
       end
       drain();
@@ -3004,7 +4100,7 @@ module nbms_tb;
         if (length <= 512 || symbol < 256 || symbol >= length - 256)
           push_read(symbol % PORTS, symbol, random_coef());
       for (int symbol = 0; symbol < next_length; symbol++)
-        push_write(symbol % PORTS, symbol, random_coef(), random_vector());
+        push_random_write(symbol % PORTS, symbol);
       drain();
 
       // Symbols 0 and 1 are inside every later codeword, so requests held
@@ -3090,7 +4186,7 @@ module nbms_tb;
       wait_decoder_open();
       @(negedge core_clk);
       for (int symbol = 0; symbol < MAX_LEN; symbol++)
-        push_write(symbol % PORTS, symbol, random_coef(), random_vector());
+        push_random_write(symbol % PORTS, symbol);
       stop_decode();
 
       // Commands written while a detector pass runs
@@ -3161,20 +4257,42 @@ module nbms_tb;
   // Processes
   // ==========================================================================
 
+  // Both clocks come from one process, so that when they move in the same
+  // time step the core edge is always made first. The fabric clock is
+  // asynchronous to the core, with an odd phase, and a stretch can move its
+  // rise during a wait, so the next edge is found again after each one.
   initial begin
+    longint at_ps;
+    longint next_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.98039;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
-  end
+    period_fs = longint'(period_ns * 1.0e6);
+    at_ps     = 0;
+    forever begin
+      next_ps = bench::core_edge_ps(core_edges + 1);
+      if (bench::fabric_edge_ps() < next_ps)
+        next_ps = bench::fabric_edge_ps();
+      #((next_ps - at_ps) * 1ps);
+      at_ps = next_ps;
 
-  // Asynchronous to the core, with an odd phase
-  initial begin
-    #1.357;
-    forever #2.0 fabric_clk = ~fabric_clk;
+      if (bench::core_edge_ps(core_edges + 1) == at_ps) begin
+        core_clk = ~core_clk;
+        core_edges++;
+        bench::core_edge_made();
+      end
+
+      if (bench::fabric_edge_ps() == at_ps) begin
+        fabric_clk = ~fabric_clk;
+        if (fabric_clk)
+          fabric_rise_ps = at_ps + 2 * FABRIC_HALF_PS;
+        fabric_edges++;
+        bench::fabric_edge_made(at_ps);
+      end
+    end
   end
 
   // ==========================================================================
-  // Monitor and scoreboard, once per core edge
+  // Monitor, scoreboard and drivers, once per core edge
   // ==========================================================================
 
   // Requests take effect in acceptance order; in one batch writes go
@@ -3275,6 +4393,20 @@ module nbms_tb;
     while (write_history.size() > 0 && write_history[0].accept_cycle + RESET_WRITE_WINDOW < longint'(cycle))
       void'(write_history.pop_front());
 
+    // Ready as sampled for the drivers, counts for the bus master
+    edge_wr_ready     = dec_wr_ready;
+    edge_rd_ready     = dec_rd_ready;
+    edge_det_in_ready = det_in_ready;
+    det_in_seen      <= det_in_count;
+    det_out_seen     <= det_out_count;
+    reads_open_seen  <= bench::outstanding_reads();
+    core_sampled     <= core_edges;
+  end
+
+  // Drivers. Like the bus master they draw from the random source, so they
+  // run once the edge's nonblocking assignments are made, after the master
+  // whenever both clocks rise together.
+  always @(core_sampled) begin
     bench::drive_decoder();
     bench::drive_detector();
     dec_wr_valid  <= drive_wr_valid;
@@ -3288,7 +4420,30 @@ module nbms_tb;
     det_in_llr    <= drive_det_in_llr;
     det_out_ready <= drive_det_out_ready;
     test_mode     <= drive_test_mode;
+
+    core_edge_done <= core_sampled;
   end
+
+  // ==========================================================================
+  // Edge record of the reset trials
+  // ==========================================================================
+
+  always @(posedge core_clk)
+    if (edge_record)
+      core_rises.push_back(bench::now_ps());
+
+  // The reset pin as the register block samples it at this edge
+  always @(posedge fabric_clk)
+    if (edge_record) begin
+      fabric_rises.push_back(bench::now_ps());
+      fabric_reset_at.push_back(ahb_hresetn !== 1'b1);
+    end
+
+  always @(core_rst_n)
+    if (edge_record && core_rst_n === 1'b0)
+      pin_fall_ps = bench::now_ps();
+    else if (edge_record && core_rst_n === 1'b1)
+      pin_rise_ps = bench::now_ps();
 
   // ==========================================================================
   // Pin owners
@@ -3307,6 +4462,8 @@ module nbms_tb;
     ahb_hwdata  <= drive_hwdata;
     ahb_hburst  <= drive_hburst;
     ahb_hprot   <= drive_hprot;
+
+    bus_edge_done <= fabric_edges;
   end
 
   // Core reset pin, asynchronous to the edges; the first fall is at 0.2 ns
@@ -3318,10 +4475,12 @@ module nbms_tb;
   always @(posedge core_clk) begin
     if (reset_request !== core_rst_n) begin
       #(core_rst_n ? fall_offset_ns : 0.41);
-      core_rst_n = reset_request;
-      if (!core_rst_n)
+
+      // Nonblocking, since in test mode the fabric domain samples the pin
+      core_rst_n <= reset_request;
+      if (!reset_request)
         bench::rule_reset();
-      if (core_rst_n) begin
+      if (reset_request) begin
         reset_at_ports   = 1'b0;
         reset_edges_left = 0;
       end else if (test_mode === 1'b1) begin
@@ -3377,6 +4536,8 @@ module nbms_tb;
       "registers":      bench::test_registers();
       "errors":         bench::test_errors();
       "command_status": bench::test_command_status();
+      "reset_crossing": bench::test_reset_crossing();
+      "clocks":         bench::test_clocks();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
