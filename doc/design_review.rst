@@ -10,7 +10,8 @@ Sylph-NBMS design review
 
 The plan was reviewed before design work by independent readings that had only the requirements and
 the plan, and it was then revised as the table below shows. A second reading of the plan after RTL
-freeze gave findings DR-14 to DR-16. Bench runs are named by their ``+test``
+freeze gave findings DR-14 to DR-16. DR-17 came from the sign-off runs at 909.09 ps of release 1.1
+(R14, R16). Bench runs are named by their ``+test``
 argument, the protocol models run with ``make model``, and run records are kept under ``runs/``.
 
 +---------+-------------------------+----------+-------------------------+-------------------------+
@@ -139,4 +140,19 @@ argument, the protocol models run with ``make model``, and run records are kept 
 |         |                         |          | command written while a |                         |
 |         |                         |          | phase is pending or     |                         |
 |         |                         |          | running.                |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| DR-17   | A core reset one cycle  | medium   | Interface section 12.1  | ``command_reset`` run   |
+|         | after a DECODE write    |          | was self-contradictory: | (phase sweep of 16      |
+|         | failed ``command_reset``|          | its table held a        | points at n = -1 to 8,  |
+|         | at 909.09 ps in one     |          | pending command         | the short-hold case),   |
+|         | simulator only: the     |          | unacted, its prose let  | ``reset_crossing`` run  |
+|         | write landed 0.49 ns    |          | the sequencer act until | (fabric reset, both     |
+|         | before a core edge, so  |          | its reset edge. Section | resets), R17            |
+|         | the sequencer acted,    |          | 12 now states each      |                         |
+|         | while the bench         |          | reset against a         |                         |
+|         | expected the command    |          | transfer by edges, with |                         |
+|         | dropped. The clock      |          | the hardware window.    |                         |
+|         | generators rounded the  |          | The bench's clocks lie  |                         |
+|         | half period differently |          | on whole picoseconds in |                         |
+|         | in the two simulators.  |          | both simulators.        |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+

@@ -169,7 +169,7 @@ Configuration                         Reads
                                       views
 ====================================  ===========================================================
 
-Each configuration includes its level's locked limits, reads a design description whose core clock
+Each configuration includes its level's limits, reads a design description whose core clock
 is the revision's period (``build/LEVEL/REVISION/design.json``), and compares the ECO with the base
 DEF in its ``[frozen]`` table. Its goals are a period of at most the revision's and setup and hold
 slack of at least 0.
@@ -256,10 +256,6 @@ Item                             Reason
                                  frozen tree and every cell of the path is SLVT at its fastest
                                  size. Flat timing of the whole design meets 909.09 ps, so the miss
                                  is against the crossbar's frozen 500 ps decoder budget.
-1.10 GHz bench                   ``test=command_reset`` of the locked testbench fails at 909.09 ps
-                                 in every 1.10 GHz configuration, and with it coverage and mutants
-                                 (R14). The design acts as the specification allows, and the
-                                 bench's expectation does not hold at that phase.
 ECO sign-off, ``frozen``         The three 1.06 GHz configurations and the top's 1.10 GHz one stop
                                  in their frozen check because the ECO DEF equals the base DEF,
                                  which the check will not compare with itself. The rows stand in
@@ -267,7 +263,8 @@ ECO sign-off, ``frozen``         The three 1.06 GHz configurations and the top's
                                  in and counts 0 changed instances of 8,954 (slice), 23,856
                                  (crossbar) and 11,784 (top).
 ECO sign-off, ``levels``         The top's ECO configurations are open in their levels check because
-                                 their partitions' ECO configurations are open.
+                                 their partitions' ECO configurations are open: the frozen rows at
+                                 1.06 GHz and the crossbar's setup at 1.10 GHz.
 Crossbar placement               The crossbar's cells crowd the west edge and leave 13% of its core
                                  nearly empty along the south and east edges (plan, section 7.4).
                                  The outline is frozen, so the spread stays.

@@ -191,6 +191,14 @@ must be low at one or more rising edges of ``fabric_clk``, and the AHB-Lite mast
 IDLE while it is low. Either reset alone leaves the other domain running, as the interface
 specification, section 12, describes.
 
+A core reset that meets a COMMAND write either lets the command act, with the reset ending its
+phase, or drops it, depending on the core edges between the write and the fall (interface
+specification, section 12.1.1). Software that may reset the core with a command in flight waits
+until STATUS reads CMD_PENDING and CORE_RESET both 0 and then reads the outcome: IRQ_STATUS.DONE
+with CMD_DROPPED clear for a command that acted, CMD_DROPPED for one that did not. Holding the pin
+low for 12 ``core_clk`` cycles or more keeps the two apart at that first read. Since a command met
+by the reset may have run part of its phase, the codeword is loaded again by CLEAR and DETECT.
+
 -------------
 6 Scan chains
 -------------

@@ -37,7 +37,11 @@ Run                               Purpose
                                   cycle after release (DR-1, DR-14)
 ``+test=ahb_reset``               bus reset alone in mid-traffic, a write in the first cycle after it
                                   (DR-2)
-``+test=command_reset``           core reset at several offsets inside a command handshake (DR-4)
+``+test=command_reset``           core reset against a COMMAND write by the edge rule of interface
+                                  section 12.1.1: the write's phase swept over 16 points of a core
+                                  period at each n from -1 to 8, a sweep with the minimum hold of 8
+                                  cycles, the listed offsets up to 300, commands written in reset
+                                  and as the pin falls, and CLEAR cut at two offsets (DR-4, DR-17)
 ``+test=registers``               every register, reset values, ERROR responses and the interrupt
 ``+test=errors``                  zero coefficient and address at or beyond N on writes and reads
 ``+test=command_status``          STATUS read right after each command and polled back to back to the
@@ -47,9 +51,14 @@ Run                               Purpose
                                   passes of 2 and 16 symbols held by ``det_out_ready`` with STATUS
                                   polled through the hold and after the release; commands written
                                   while a pass runs or a command is pending
+``+test=reset_crossing``          a COMMAND write against a fabric reset of one and two edges with its
+                                  first edge from W to W + 20 ns, a command in the first transfer after
+                                  the reset, a LENGTH write and the error history against a fabric
+                                  reset, and both resets released in either order (interface sections
+                                  12.2 and 12.3, DR-17), each at 8 phases of the write
 ================================  =====================================================================
 
-The same eleven runs are the bench of all three configurations.
+The same twelve runs are the bench of all three configurations.
 
 1.1 Issue order and ready
 -------------------------
@@ -76,6 +85,60 @@ The ``command_status`` run holds ``det_out_ready`` low through passes of 2 and 1
 STATUS 40 times back to back. Once CMD_PENDING has read 0, every read must show DETECT alone, and all
 input beats must have been taken. After the release, every read whose address phase comes before the
 last output beat must still show DETECT, and the first read that shows IDLE must come after it.
+
+1.3 Clocks and phases
+---------------------
+
+Both clocks are placed on whole picoseconds from the edge index: core edge k lies at k times half
+the period, rounded to the picosecond, from time 0, and the generator waits for the difference of
+two such times. Nothing is left for the simulator to round and no error builds up. The 4 ns fabric
+clock rises first at 1.357 ns. Each generator compares the time with its plan at every edge and
+fails the run on a difference.
+
+Until release 1.1 the generators waited half the period as a real delay. Both simulators round each
+such delay to the picosecond on its own, so the core clock ran at 980, 944 and 910 ps in place of
+980.39, 943.40 and 909.09 ps, the same in both. The runs differed between the two simulators for
+other reasons, all in the bench (R17):
+
+* The tasks that ask for a reset and the reset pin process met at the same core edge, and the two
+  simulators ran them in opposite orders, so the pin moved one cycle apart and every later trial
+  met the fabric clock at another phase. A request now takes effect at the next edge in both, as it
+  did in Verilator.
+* Calls that drew two random values in their arguments, such as a coefficient and a vector, drew
+  them in opposite orders, and the vector's draw takes a number of words that depends on the
+  values. Each value is now drawn in a statement of its own, in Verilator's order.
+* Values that the bus master, the monitor, the drivers and the test write and read at the same
+  edge are now written nonblocking, or read after the edge's work has finished, so that the
+  language orders them and not the scheduler.
+
+With these changes every run prints the same lines, with the same times, in both simulators at the
+three periods.
+
+A trial sets the phase of a fabric edge against the core clock by stretching one low phase of the
+fabric clock (``fabric_phase_set``), so that the next rising edge lies a chosen number of
+picoseconds after a rising core edge. Later fabric edges follow at exact 4 ns steps. No fabric
+cycle is ever shortened.
+
+1.4 Resets against transfers
+----------------------------
+
+The trials of ``command_reset`` and ``reset_crossing`` record every edge of both clocks, the
+fabric reset as the register block samples it and the moves of ``core_rst_n``, and measure from that
+record the edges that interface section 12.1.1 names: W, the core edges C, n, F1, the edges R after
+the rise, and the first and last fabric reset edges X and Y. Every expectation is computed from
+these measured edges by the rules of section 12, so a trial checks the exact outcome that the
+simulation must give, and the phase sweep shows both outcomes where the text makes them depend on
+the phase. The core pin falls 0.37 ns after C(n) and rises 0.41 ns after the last core edge of the
+hold. Sweep points lie at (k + 0.5) P / N of the core period P, moved in 10 ps steps until no fabric
+edge of the trial lies within 10 ps of a core edge, and each trial fails if a recorded pair comes
+within 5 ps.
+
+Each DECODE trial reads STATUS back to back from the write until past R4 and checks every read
+against the core as it stood 8 ns before the read's address phase: CORE_RESET, the phase bits, the
+sticky bits and CMD_PENDING. At the end it requires acted (DONE, no CMD_DROPPED, no ERROR) or
+dropped (CMD_DROPPED and ERROR, no DONE) as the edges give, or both set where the short hold allows
+it. The n = 2 sweep fails if it sees only one outcome, and the 8-cycle sweep fails if no command is
+both acted and dropped.
 
 2 Coverage and mutants
 ======================
@@ -216,10 +279,18 @@ The following are not covered by the bench today.
 * The edge rule for ready and valid is checked in RTL simulation, where the synchronizer never
   resolves late. A fall close to an edge, which closes the ports one edge later, is stated in the
   specification but not simulated.
-* At 909.09 ps, the 1.10 GHz revision's period, the run ``test=command_reset`` fails in the
-  Verilator build that sign-off makes. Its trial with the reset one cycle after a DECODE write
-  reaches a phase in which the write lands 0.49 ns before a core edge, so the sequencer acts at the
-  second core edge after the pin falls, which the specification allows (interface, section 12.1),
-  and the bench's expectation of CMD_DROPPED for a reset within one cycle does not hold. The same
-  run passes in the simulator at 909.09 ps and at the two other periods. The bench is fixed by the
-  lock from release 1.0 on, so the miss stands listed (R14).
+* Until release 1.1, ``test=command_reset`` failed at 909.09 ps in the Verilator build that
+  sign-off makes and passed in the simulator (R14, R16). The trial expected a command dropped for
+  a reset one cycle after its write, which interface section 12.1 did not say consistently, and
+  the two simulators reached the trial at different phases because of same-time-step races in the
+  bench. Section 12 now gives the outcome by edges, the trials compute it from the measured edges,
+  and both simulators print the same lines in every run at the three periods (R17).
+* The hardware window of interface section 12.1.1, where a synchronizer takes its input one edge
+  early or late, needs metastability and is not simulated. The trials check the exact outcome
+  that a simulation gives, and the window is stated, not tested.
+* A trial that sets the fabric phase stretches one low phase of ``fabric_clk`` by less than one
+  core period. The bus sees a longer cycle, which AHB-Lite allows, and no cycle is shortened.
+* Verilator 5.046 can lose a clock event when a process woken by a rising edge resumes from a
+  delay exactly at the next fall. The ``core_reset`` run's fall at half a period after an edge
+  meets that case; no log showed a difference between the simulators there, and the bench's own
+  edge checks sit in the clock generator for that reason.

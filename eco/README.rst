@@ -144,7 +144,7 @@ database, the constraints or the ECO scripts reruns the ECO.
 ------------
 
 Each level and revision has its own configuration, ``signoff/LEVEL_eco.toml`` and
-``signoff/LEVEL_eco110.toml``. It includes the level's locked limits, runs the functional mode with
+``signoff/LEVEL_eco110.toml``. It includes the level's limits, runs the functional mode with
 its ``revision`` and reads its ECO's DEF, GDS and a design description whose core clock is the
 revision's period, which make writes to ``build/LEVEL/REVISION/design.json`` from
 ``designs/LEVEL.json``. Its goals are the revision's period at most and setup and hold slack of at

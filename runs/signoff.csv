@@ -12,7 +12,7 @@ nbms_slice,excepted_endpoints,0
 nbms_slice,exceptions,2
 nbms_slice,hold_slack_ns,0.009448
 nbms_slice,period_ns,0.98039
-nbms_slice,power_mw,21.3315
+nbms_slice,power_mw,21.3231
 nbms_slice,setup_slack_ns,0.069906
 nbms_slice,synth_cells,7033
 nbms_slice,timed_endpoints,11283
@@ -30,7 +30,7 @@ nbms_slice_eco,excepted_endpoints,0
 nbms_slice_eco,exceptions,2
 nbms_slice_eco,hold_slack_ns,0.009448
 nbms_slice_eco,period_ns,0.9434
-nbms_slice_eco,power_mw,22.089
+nbms_slice_eco,power_mw,22.1016
 nbms_slice_eco,setup_slack_ns,0.032916
 nbms_slice_eco,synth_cells,7033
 nbms_slice_eco,timed_endpoints,11283
@@ -48,7 +48,7 @@ nbms_slice_eco110,excepted_endpoints,0
 nbms_slice_eco110,exceptions,2
 nbms_slice_eco110,hold_slack_ns,0.007304
 nbms_slice_eco110,period_ns,0.90909
-nbms_slice_eco110,power_mw,22.907
+nbms_slice_eco110,power_mw,22.9279
 nbms_slice_eco110,setup_slack_ns,0.007523
 nbms_slice_eco110,synth_cells,7033
 nbms_slice_eco110,timed_endpoints,11283
@@ -123,7 +123,7 @@ nbms_xbar,excepted_endpoints,0
 nbms_xbar,exceptions,2
 nbms_xbar,hold_slack_ns,0.005697
 nbms_xbar,period_ns,0.98039
-nbms_xbar,power_mw,6.09456
+nbms_xbar,power_mw,6.09173
 nbms_xbar,setup_slack_ns,0.056993
 nbms_xbar,synth_cells,16063
 nbms_xbar,timed_endpoints,22487
@@ -141,7 +141,7 @@ nbms_xbar_eco,excepted_endpoints,0
 nbms_xbar_eco,exceptions,2
 nbms_xbar_eco,hold_slack_ns,0.005697
 nbms_xbar_eco,period_ns,0.9434
-nbms_xbar_eco,power_mw,6.32266
+nbms_xbar_eco,power_mw,6.32605
 nbms_xbar_eco,setup_slack_ns,0.020003
 nbms_xbar_eco,synth_cells,16063
 nbms_xbar_eco,timed_endpoints,22487
@@ -159,7 +159,7 @@ nbms_xbar_eco110,excepted_endpoints,0
 nbms_xbar_eco110,exceptions,2
 nbms_xbar_eco110,hold_slack_ns,0.005459
 nbms_xbar_eco110,period_ns,0.90909
-nbms_xbar_eco110,power_mw,6.56573
+nbms_xbar_eco110,power_mw,6.57163
 nbms_xbar_eco110,setup_slack_ns,-0.00251
 nbms_xbar_eco110,synth_cells,16063
 nbms_xbar_eco110,timed_endpoints,22487

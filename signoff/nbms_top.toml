@@ -21,7 +21,7 @@ sdc  = ["constraints/nbms_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/nbms_top.shift.sdc"]
 
-# Port budgets of this revision, tighter than the locked shares
+# Port budgets of this revision, tighter than the limits' shares
 [[timing.port]]
 name       = ["det_*"]
 modes      = ["func"]
