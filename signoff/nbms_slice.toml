@@ -74,9 +74,10 @@ what   = "unread_input"
 names  = ["lane_addr[0]", "lane_addr[11]"]
 reason = "bit 0 of a lane's local address is its memory group, which each lane fixes at two lanes; the port keeps it so that one lane can serve both groups"
 
-# Each SRAM counts at least 3.0 mW in the drop run. The instance power of the
-# run of 01:20 gave 2.880 mW for the D SRAMs and 2.910 mW for the least of the
-# E SRAMs, so the shortfalls are added here.
+# Each SRAM counts at least 3.0 mW in the drop run. With the bench's clock at
+# exactly 980.39 ps, the instance power gave 2.879 mW for the D SRAMs and
+# 2.910 mW for the least of the E SRAMs (R18), so the shortfalls, rounded up,
+# are added here.
 [power]
-macro_mw.fakeram_256x128 = 0.121
-macro_mw.fakeram_256x64  = 0.090
+macro_mw.fakeram_256x128 = 0.122
+macro_mw.fakeram_256x64  = 0.091

@@ -76,8 +76,8 @@ names  = ["lane_addr[0]", "lane_addr[11]"]
 reason = "bit 0 of a lane's local address is its memory group, which each lane fixes at two lanes; the port keeps it so that one lane can serve both groups"
 
 [power]
-macro_mw.fakeram_256x128 = 0.121
-macro_mw.fakeram_256x64  = 0.090
+macro_mw.fakeram_256x128 = 0.122
+macro_mw.fakeram_256x64  = 0.091
 
 # The routed 1.02 GHz layout, as DEF, since sign-off cannot read the
 # layout tool's database. The keep list is what the ECO rules freeze.
