@@ -4176,6 +4176,7 @@ module nbms_tb;
 
     static task automatic test_command_status();
       int          codes [3] = '{CMD_DETECT, CMD_DECODE, CMD_CLEAR};
+      int          kept_length;
       int          done;
       int          guard;
       logic [31:0] expected;
@@ -4244,6 +4245,21 @@ module nbms_tb;
       // Short passes kept running by the detector output
       held_detect_polled(2);
       held_detect_polled(16);
+
+      // A pass of 44 symbols ends with only the first position of the last D
+      // word filled in the upper memory group of every slice (symbols 36 to
+      // 39), which the flush at the end of the pass must write. The whole
+      // codeword is read back through the decoder ports.
+      kept_length = length_register;
+      write_length(44);
+      run_detect(1, 1);
+      start_decode();
+      wait_decoder_open();
+      @(negedge core_clk);
+      for (int symbol = 0; symbol < 44; symbol++)
+        push_read(symbol % PORTS, symbol, random_coef());
+      stop_decode();
+      write_length(kept_length);
 
       // Requests held by the last STOP
       start_decode();
