@@ -222,9 +222,12 @@ changed, so the ECO stages and views of both ECO revisions ran again
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, which builds  70 min 51 s
 the three revisions and signs off nine configurations (release run R16)
 ``make views`` after it in the same clone (R16)                           25 s
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of release     67 min 16 s
+1.2 (release run R18)
+``make views`` after it in the same clone (R18)                           19 s
 ========================================================================  ===============
 
-The release run of release 1.1 therefore had the views of the three revisions 71 minutes after a
+The release run of release 1.2 therefore had the views of the three revisions 68 minutes after a
 clean checkout, by ``make signoff`` and then ``make views``. ``make views`` alone from a clean
 checkout, without sign-off, was not timed.
 

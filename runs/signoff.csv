@@ -12,7 +12,7 @@ nbms_slice,excepted_endpoints,0
 nbms_slice,exceptions,2
 nbms_slice,hold_slack_ns,0.009448
 nbms_slice,period_ns,0.98039
-nbms_slice,power_mw,21.3231
+nbms_slice,power_mw,21.3291
 nbms_slice,setup_slack_ns,0.069906
 nbms_slice,synth_cells,7033
 nbms_slice,timed_endpoints,11283
@@ -30,7 +30,7 @@ nbms_slice_eco,excepted_endpoints,0
 nbms_slice_eco,exceptions,2
 nbms_slice_eco,hold_slack_ns,0.009448
 nbms_slice_eco,period_ns,0.9434
-nbms_slice_eco,power_mw,22.1016
+nbms_slice_eco,power_mw,22.1076
 nbms_slice_eco,setup_slack_ns,0.032916
 nbms_slice_eco,synth_cells,7033
 nbms_slice_eco,timed_endpoints,11283
@@ -48,7 +48,7 @@ nbms_slice_eco110,excepted_endpoints,0
 nbms_slice_eco110,exceptions,2
 nbms_slice_eco110,hold_slack_ns,0.007304
 nbms_slice_eco110,period_ns,0.90909
-nbms_slice_eco110,power_mw,22.9279
+nbms_slice_eco110,power_mw,22.9339
 nbms_slice_eco110,setup_slack_ns,0.007523
 nbms_slice_eco110,synth_cells,7033
 nbms_slice_eco110,timed_endpoints,11283
@@ -67,7 +67,7 @@ nbms_top,exceptions,14
 nbms_top,hold_slack_ns,0.00821
 nbms_top,max_delays_ns,10.9804
 nbms_top,period_ns,0.98039
-nbms_top,power_mw,94.6558
+nbms_top,power_mw,94.6417
 nbms_top,setup_slack_ns,0.057903
 nbms_top,synth_cells,3806
 nbms_top,timed_endpoints,10138
@@ -86,7 +86,7 @@ nbms_top_eco,exceptions,14
 nbms_top_eco,hold_slack_ns,0.00821
 nbms_top_eco,max_delays_ns,10.9434
 nbms_top_eco,period_ns,0.9434
-nbms_top_eco,power_mw,98.032
+nbms_top_eco,power_mw,98.1112
 nbms_top_eco,setup_slack_ns,0.035913
 nbms_top_eco,synth_cells,3806
 nbms_top_eco,timed_endpoints,10138
@@ -105,7 +105,7 @@ nbms_top_eco110,exceptions,14
 nbms_top_eco110,hold_slack_ns,0.00821
 nbms_top_eco110,max_delays_ns,10.9091
 nbms_top_eco110,period_ns,0.90909
-nbms_top_eco110,power_mw,101.667
+nbms_top_eco110,power_mw,101.784
 nbms_top_eco110,setup_slack_ns,0.027064
 nbms_top_eco110,synth_cells,3806
 nbms_top_eco110,timed_endpoints,10138

@@ -13,38 +13,46 @@ The block is built on ASAP7 at 1.02 GHz as three sign-off levels: four bank slic
 with the detector converter, sweep sequencer and AHB-Lite register block. The 1.06 GHz revision
 and the 1.10 GHz speed grade are timing ECOs on the routed databases (`eco/README.rst`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
+Release 1.2 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
 1.06 GHz timing ECO and the 1.10 GHz speed grade (`eco110`), both ECOs made on the base's frozen
-routed databases. It is commit af09074. Its release run (R16, in `runs/r16_release.rst`) took a
-fresh clone with an empty build folder through `make signoff SIGNOFF_FLAGS=--record`, `signoff run
---release` on each of the nine configurations and `make views`, in 128 minutes. The figures in this
-file come from that run unless a row names another. The base and 1.06 GHz layouts came out
-byte-identical to release 1.0's (commit 9777f88, R12). `make ci` passed on a fresh clone of
-af09074 with an empty HOME, in 5 min 33 s.
+routed databases. It is commit fdbc192. Against release 1.1 (af09074) it changes the interface
+specification's section 12, which now states every reset against a transfer by clock edges, and
+the testbench, whose reset trials sweep the write's phase and whose runs print the same lines in
+both simulators (R17). No RTL, constraint, flow or layout file changed. Its release run (R18, in
+`runs/r18_release.rst`) took a fresh clone with an empty build folder through `make signoff
+SIGNOFF_FLAGS=--record`, `signoff run --release` on each of the nine configurations and `make
+views`, in 119 min 13 s. The figures in this file come from that run unless a row names another. Every
+routed DEF and GDS came out byte-identical to release 1.1's (R16). `make ci` passed on a fresh
+clone of fdbc192 with an empty HOME, in 5 min 10 s.
 
 | Level | 1.02 GHz | 1.06 GHz ECO | 1.10 GHz ECO |
 |---|---|---|---|
-| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | FAIL at the locked testbench's `command_reset` run only (bench, gatesim, coverage, mutants); setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) |
-| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | FAIL: setup -2.5 ps at three queue gate enables (slack, goals), and the `command_reset` run; hold +5.5 ps, 143 instances changed (0.60%) |
-| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.79% | FAIL at the frozen `tool:` row, levels and the `command_reset` run; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed |
+| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | SIGNOFF PASS; setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) |
+| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | FAIL: setup -2.5 ps at three queue gate enables (slack, goals); hold +5.5 ps, 143 instances changed (0.60%) |
+| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.80% | FAIL at the frozen `tool:` row and at levels; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed |
 
 Every verdict above is at the release bars, where nothing may be open. With the pending list, the
-six ECO configurations give SIGNOFF OPEN.
+ECO configurations that fail give SIGNOFF OPEN.
 
 Closed:
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
   each level's design bench counting, and every own check passing.
+- The 1.10 GHz slice is signed off: SIGNOFF PASS at the release bars, with its ECO judged by
+  sign-off's frozen check on a real change (251 resized, 35 moved, 588 nets rerouted) and
+  equivalence to the frozen RTL proved.
+- A COMMAND write that meets a core reset, and the other resets against transfers, are specified
+  by clock edges (interface specification, section 12), and the bench checks the exact outcome at
+  16 phases of the write for each edge count at all three periods, in both simulators and on the
+  netlists (R17, design review DR-17). The `command_reset` rows of release 1.1 are gone.
 - The outlines are frozen as numbers in the layout settings and held by the sign-off limits'
-  die-area goals. The base and 1.06 GHz layouts rebuild byte-identical to release 1.0.
+  die-area goals. Every layout rebuilds byte-identical to release 1.1.
 - The 1.06 GHz revision meets timing on the routed databases at every level, with 0 instances
   changed by the ECO stage, and its configurations pass every check but the frozen one.
-- The 1.10 GHz slice and top meet timing in both modes at both corners, and the slice's ECO is
-  judged by sign-off's frozen check on a real change (251 resized, 35 moved, 588 nets rerouted),
-  with equivalence to the frozen RTL proved.
-- Flat timing of the 1.10 GHz netlists meets 909.09 ps (+24.1 ps setup, +3.9 ps hold).
+- The 1.10 GHz top meets timing in both modes at both corners with no change, and flat timing of
+  the 1.10 GHz netlists meets 909.09 ps (+24.1 ps setup, +3.9 ps hold).
 - The hand-off views of the three revisions and every level are built by `make views` from a clean
   checkout (`doc/handoff.rst`).
 
@@ -55,21 +63,22 @@ Open, as listed in `signoff/pending`:
   four rounds (R14). The gates hang at the root of the frozen tree, every cell of the path is SLVT
   at its fastest size, and the 500 ps decoder budget is frozen. So the 1.10 GHz revision is not
   signed off.
-- `nbms_*_eco110:bench`, `:gatesim`, `:coverage` and `:mutants`: at 909.09 ps the locked
-  testbench's `command_reset` run fails in sign-off's Verilator build. The sequencer acts on a
-  command written just before a core edge, at the second edge after the reset pin falls, which
-  the specification allows, and the bench expects the command dropped. The testbench is locked and
-  the RTL frozen (R14).
 - `nbms_slice_eco:frozen`, `nbms_xbar_eco:frozen`, `nbms_top_eco:frozen` and
   `nbms_top_eco110:frozen`, all with a `tool:` reason. The frozen check stops with "frozen.start is
   the final layout itself" wherever a level meets the period as routed and its ECO DEF equals the
-  base DEF. `make eco-changes` stands in (0 instances changed there). So the 1.06 GHz revision is
-  not signed off by the command's verdict.
-- `nbms_top_eco110:levels`: the top's 1.10 GHz configuration fails its levels check because its
-  partitions' 1.10 GHz configurations do not pass, as the top's 1.06 GHz configuration does for
+  base DEF; signoff 1.6d still does so in R18. `make eco-changes` stands in (0 instances changed
+  there). So the 1.06 GHz revision is not signed off by the command's verdict.
+- `nbms_top_eco110:levels`: the top's 1.10 GHz configuration fails its levels check because the
+  crossbar's 1.10 GHz configuration does not pass, as the top's 1.06 GHz configuration does for
   the frozen rows.
 
 Limits of what was checked, not in `signoff/pending`:
+
+- Mutants at the release bars (design bench alone): in R18 the slice's count fell from R16's 30 of
+  30 to 29 at 1.02 and 1.10 GHz, since mutant 27 (the flush of a partial D word) was no longer
+  reached by the random run after the bench's clock and stimulus changes. Commit 03bb739, after the
+  release, adds a test that catches it: whole release runs of the slice at that commit give 30 of
+  30 at 1.02 and 1.10 GHz (R18, section 6), but no clean-clone release run includes it.
 
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
   top's static drop rests on them.
@@ -87,36 +96,41 @@ Limits of what was checked, not in `signoff/pending`:
 - The ECO stage's own timing of port paths differs from sign-off's, since the constraints pick the
   port budgets' reference register before extraction (51 ps apart in the slice, R13), so the stage
   judges setup between registers and leaves port paths to sign-off.
+- The hardware window of interface section 12.1.1, in which a synchronizer takes its input one
+  edge early or late and either outcome of a command met by a core reset may occur, needs
+  metastability: it is stated, not simulated (`doc/verification.rst`, section 6).
+- Verilator can lose a clock event when a process resumes from a delay exactly at the next clock
+  fall; the bench checks its clock edges in the generator for that reason, and no log showed it.
 
 ![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the table: R16 is release 1.1's run at af09074, whose base and 1.06 GHz figures equal those of R12, and R13 and R14 are the 1.10 GHz runs.
+The figures below come from the runs named in the table: R18 is release 1.2's run at fdbc192, whose layouts and timing figures equal those of R16 (release 1.1) and, for the base and 1.06 GHz revisions, of R12; R13 and R14 are the 1.10 GHz rounds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R16 |
-| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R16 |
-| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R16 |
-| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +3.9 ps hold | R16 |
-| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R16 |
-| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R16 |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R16 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R16 |
-| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R16 |
-| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R16 |
-| Top channels | at most 12 um | 12.0 um | R16 |
-| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top; at 1.10 GHz 3.0%, 9.5%, 9.0% | R16 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R16 |
-| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R16 |
-| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R16 |
-| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +3.9 ps (1.10 GHz) | R16 |
+| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R18 |
+| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R18 |
+| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R18 |
+| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +3.9 ps hold | R18 |
+| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R18 |
+| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R18 |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R18 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R18 |
+| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R18 |
+| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R18 |
+| Top channels | at most 12 um | 12.0 um | R18 |
+| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top; at 1.10 GHz 3.0%, 9.5%, 9.0% | R18 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R18 |
+| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R18 |
+| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R18 |
+| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +3.9 ps (1.10 GHz) | R18 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
-| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R16 |
-| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R16 |
+| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R18 |
+| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R18 |
 
 ## Building
 
