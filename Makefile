@@ -11,6 +11,7 @@ TOP_LEVEL  := nbms_top
 include tools/flow.mk
 -include tools/layout.mk
 -include tools/eco.mk
+-include tools/recovered.mk
 -include formal/model.mk
 
 # ----------------------------------------------------------------------------
@@ -183,6 +184,7 @@ include tools/checks.mk
 
 CHECKS      := scan-chains reset-states flat-timing port-clocks layout-targets sram-power eco-changes \
                eco-flat-timing macro-places
+CHECKS      += $(REC_CHECKS)
 CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
                case.layout-tight case.sram-short case.eco-replaced case.macro-moved \
                case.bench-seq-late case.bench-rule-n3 case.bench-rule-c4
@@ -252,19 +254,28 @@ check-cases:
 # Hand-off views of every level and revision
 # ----------------------------------------------------------------------------
 
-REVISIONS    := base eco eco110
+REVISIONS    := base eco eco110 recovered
 VIEW_CORNERS ?= slow typical fast
 
 # Results of each revision, as the layout and ECO includes leave them
 $(foreach level,$(LEVELS),$(eval RESULTS_base_$(level) ?= build/$(level)))
 $(foreach level,$(LEVELS),$(eval RESULTS_eco_$(level)  ?= build/$(level)/eco))
 $(foreach level,$(LEVELS),$(eval RESULTS_eco110_$(level) ?= build/$(level)/eco110))
+$(foreach level,$(LEVELS),$(eval RESULTS_recovered_$(level) ?= build/$(level)/recovered))
 
 # Core clock period of each revision, which the check finds in its SDC
 PERIOD_NS_base  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
                     designs/$(TOP_LEVEL).json)
 PERIOD_NS_eco    = $(ECO_PERIOD_NS_eco)
 PERIOD_NS_eco110 = $(ECO_PERIOD_NS_eco110)
+PERIOD_NS_recovered = $(PERIOD_NS_base)
+
+# Constraints of each view, and the revision that they read: the recovered
+# layout reads the base revision's clocks and its own constraints where
+# they differ
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval VIEW_SDC_recovered_$(level)_$(mode) ?= \
+  $(firstword $(wildcard constraints/recovered/$(level).$(mode).sdc) constraints/$(level).$(mode).sdc))))
+SDC_REVISION_recovered := base
 
 handoff_files = $(addprefix build/views/$(1)/$(2)/$(2),.gds .lef .v .func.sdc .shift.sdc \
                   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
@@ -305,15 +316,16 @@ define handoff_sdc_note
 # from /opt/signoff/sdc.tcl. Where that file is missing, define
 # at_mean_arrival CLOCK to return "-clock CLOCK -reference_pin PIN" for a
 # register near the mean, and remove the source line.
-set ::revision @REVISION@
+set ::revision @SDC_REVISION@
 
 endef
 export handoff_sdc_note
 
 define handoff_sdc
-build/views/$(1)/$(2)/$(2).$(3).sdc: constraints/$(2).$(3).sdc
+build/views/$(1)/$(2)/$(2).$(3).sdc: $(or $(VIEW_SDC_$(1)_$(2)_$(3)),constraints/$(2).$(3).sdc)
 	@mkdir -p $$(@D)
-	@{ printf '%s\n' "$$$$handoff_sdc_note" | sed -e 's|@REVISION@|$(1)|' -e 's|@FILE@|$$<|'; cat $$<; } > $$@
+	@{ printf '%s\n' "$$$$handoff_sdc_note" | sed -e 's|@REVISION@|$(1)|' -e 's|@SDC_REVISION@|$(or $(SDC_REVISION_$(1)),$(1))|' \
+	     -e 's|@FILE@|$$<|'; cat $$<; } > $$@
 endef
 $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(foreach mode,func shift,\
   $(eval $(call handoff_sdc,$(revision),$(level),$(mode))))))
