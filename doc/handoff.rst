@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    handoff.rst
-   Hand-off views of the three revisions
+   Hand-off views of every revision
    ----------------------------------------------------------------------
 
 =============================
@@ -17,8 +17,10 @@ sign-off levels. The top ``nbms_top`` holds four hardened bank slices (``nbms_sl
 each), the hardened permutation crossbar (``nbms_xbar``), and its own detector converter, sweep
 sequencer and AHB-Lite register block. The base revision is closed at 1.02 GHz. The revisions
 ``eco`` at 1.06 GHz and ``eco110`` at 1.10 GHz are scripted timing ECOs on the routed databases of
-the base revision, with the same RTL, outline and pins. Every level of the three revisions is
-handed off as the views below.
+the base revision, with the same RTL, outline and pins. The ``recovered`` revision is a second
+1.02 GHz layout of the same netlist, built from the base placement with its own clock trees, scan
+order and hold repair (plan section 12.3). Every level of the four revisions is handed off as the
+views below.
 
 -------
 2 Views
@@ -30,19 +32,22 @@ handed off as the views below.
 ``make views`` writes one folder for each revision and level. The table below gives each folder,
 the results it is copied from and the ``core_clk`` period of its functional mode.
 
-==========  ==============  ===================================  ============================  ===========
-Revision    Level           Folder                               Copied from                   core_clk
-==========  ==============  ===================================  ============================  ===========
-base        ``nbms_slice``  ``build/views/base/nbms_slice``      ``build/nbms_slice``          980.39 ps
-base        ``nbms_xbar``   ``build/views/base/nbms_xbar``       ``build/nbms_xbar``           980.39 ps
-base        ``nbms_top``    ``build/views/base/nbms_top``        ``build/nbms_top``            980.39 ps
-eco         ``nbms_slice``  ``build/views/eco/nbms_slice``       ``build/nbms_slice/eco``      943.40 ps
-eco         ``nbms_xbar``   ``build/views/eco/nbms_xbar``        ``build/nbms_xbar/eco``       943.40 ps
-eco         ``nbms_top``    ``build/views/eco/nbms_top``         ``build/nbms_top/eco``        943.40 ps
-eco110      ``nbms_slice``  ``build/views/eco110/nbms_slice``    ``build/nbms_slice/eco110``   909.09 ps
-eco110      ``nbms_xbar``   ``build/views/eco110/nbms_xbar``     ``build/nbms_xbar/eco110``    909.09 ps
-eco110      ``nbms_top``    ``build/views/eco110/nbms_top``      ``build/nbms_top/eco110``     909.09 ps
-==========  ==============  ===================================  ============================  ===========
+=========  ==============  ====================================  ==============================  =========
+Revision   Level           Folder                                Copied from                     core_clk
+=========  ==============  ====================================  ==============================  =========
+base       ``nbms_slice``  ``build/views/base/nbms_slice``       ``build/nbms_slice``            980.39 ps
+base       ``nbms_xbar``   ``build/views/base/nbms_xbar``        ``build/nbms_xbar``             980.39 ps
+base       ``nbms_top``    ``build/views/base/nbms_top``         ``build/nbms_top``              980.39 ps
+eco        ``nbms_slice``  ``build/views/eco/nbms_slice``        ``build/nbms_slice/eco``        943.40 ps
+eco        ``nbms_xbar``   ``build/views/eco/nbms_xbar``         ``build/nbms_xbar/eco``         943.40 ps
+eco        ``nbms_top``    ``build/views/eco/nbms_top``          ``build/nbms_top/eco``          943.40 ps
+eco110     ``nbms_slice``  ``build/views/eco110/nbms_slice``     ``build/nbms_slice/eco110``     909.09 ps
+eco110     ``nbms_xbar``   ``build/views/eco110/nbms_xbar``      ``build/nbms_xbar/eco110``      909.09 ps
+eco110     ``nbms_top``    ``build/views/eco110/nbms_top``       ``build/nbms_top/eco110``       909.09 ps
+recovered  ``nbms_slice``  ``build/views/recovered/nbms_slice``  ``build/nbms_slice/recovered``  980.39 ps
+recovered  ``nbms_xbar``   ``build/views/recovered/nbms_xbar``   ``build/nbms_xbar/recovered``   980.39 ps
+recovered  ``nbms_top``    ``build/views/recovered/nbms_top``    ``build/nbms_top/recovered``    980.39 ps
+=========  ==============  ====================================  ==============================  =========
 
 2.2 Files
 =========
@@ -110,7 +115,10 @@ parasitics with the same single set of rules.
 Each SDC is the project's constraint file of its level and mode, opened with a comment and
 ``set ::revision base``, ``eco`` or ``eco110``, so that it selects the numbers of its revision as
 sign-off does. The numbers that differ between the revisions are listed in the timing ECO
-document, section 1. The shift mode does not depend on the revision.
+document, section 1. The shift mode does not depend on the revision. The recovered revision's
+files open with ``set ::revision base``, and its crossbar's functional SDC is the recovered
+layout's own, whose decoder inputs keep a minimum input delay of -14 ps in place of -20 ps (plan
+section 5.2).
 
 The SDC sources no project file. It sources ``/opt/signoff/sdc.tcl`` by its absolute path for
 ``at_mean_arrival``, by which the port budgets count from the registers' mean clock arrival. The
@@ -174,13 +182,20 @@ is the revision's period (``build/LEVEL/REVISION/design.json``), and compares th
 DEF in its ``[frozen]`` table. Its goals are a period of at most the revision's and setup and hold
 slack of at least 0.
 
+The recovered revision is not an ECO. ``tools/recovered.mk`` builds it from the base revision's
+placed database through a clock tree, chain order, hold repair by class, routing and fill of its
+own (``flow/recovered``, with each level's margins in ``flow/LEVEL/recovered.tcl``), and the top
+reads the recovered partitions' views. Its configurations ``signoff/LEVEL_recovered.toml`` read
+its DEF and GDS at 980.39 ps with the base revision's limits and goals, and the crossbar's read its
+own functional SDC.
+
 ----------------------------
 4 Rebuilding and run times
 ----------------------------
 
-The three revisions are rebuilt from a clean checkout by make, and each target first builds what
-it needs, from synthesis on. The ECO revisions start from the base revision's routed databases, so
-they cannot be built alone. The targets are listed below.
+The four revisions are rebuilt from a clean checkout by make, and each target first builds what
+it needs, from synthesis on. The ECO revisions start from the base revision's routed databases and
+the recovered revision from its placed ones, so they cannot be built alone. The targets are listed below.
 
 ==============================  ==========  ====================================================
 Command                         Revision    Result
@@ -191,10 +206,12 @@ Command                         Revision    Result
                                 eco110
 ``make LEVEL.eco-views``        eco         the level's LEF and slow, typical and fast Liberty
 ``make LEVEL.eco110-views``     eco110      the same for the 1.10 GHz revision
-``make views``                  all three   every target above that is out of date, then the
+``make views``                  all four    every target above that is out of date, then the
                                             views of section 2 and their check
-``make signoff``                all three   sign-off of every base and ECO configuration and the
-                                            project's own checks
+``make recovered``              recovered   every level's recovered database, GDS and picture
+``make LEVEL.recovered-views``  recovered   the level's LEF and slow, typical and fast Liberty
+``make signoff``                all four    sign-off of every base, ECO and recovered
+                                            configuration and the project's own checks
 ==============================  ==========  ====================================================
 
 A stage reruns only when the content of its inputs changes. The GDS merge reruns when a DEF or

@@ -271,7 +271,22 @@ The allowance costs the crossbar 1,019 hold buffers on its decoder inputs, 2,138
 of the crossbar with the allowance at 0 ps, run for this comparison only. The same buffers take
 183 ps of the crossbar's worst setup path at 943.40 ps (R10). By these arrivals an allowance
 of about -10 ps would keep the 6 ps margin at the top, which is an estimate that no run has checked.
-The allowance stays at -20 ps, since the layouts are frozen.
+The allowance stays at -20 ps in the released revisions, since their layouts are frozen.
+
+The recovered layout (section 12.3) derives its allowance from the routed base layout instead of
+the arrivals alone. Its flat timing at the fast corner was compared, endpoint by endpoint, with the
+crossbar's own timing of the same decoder-input registers (R19). Flat timing reads every one of
+them at least 12.2 ps better than the crossbar alone, and the median 22.5 ps better, because the
+crossbar's own run launches the inputs 20 ps before its reference register. The allowance may
+therefore rise by 12.2 - 6 = 6.2 ps and still leave 6 ps at the top for an endpoint that the
+crossbar closes at 0 ps. The recovered crossbar uses -14 ps.
+
+This derivation rests on flat timing. The top's own sign-off times the crossbar by its views, which
+in the base layout read these inputs only about 10.2 ps better than the crossbar alone (design
+review RL-2), so by the top's own timing such an endpoint keeps about 4.2 ps rather than 6 ps. The
+recovered layout is therefore judged by both. Flat timing reads its decoder-input registers at
+least 7.2 ps better than the crossbar alone, with a median of 17.2 ps, and their least flat slack is
+27.7 ps. The top's sign-off, by the views, meets hold with 8.0 ps on every path (R20).
 
 -----------------------
 6 Scan and clock gating
@@ -282,6 +297,12 @@ floorplan and stitched by location after a first global placement. Each partitio
 and the top has four, three in the core domain and one in the fabric domain. This gives the 24
 chains of the top ports, which the integration notes list in section 6. A chain never mixes clock
 domains and never ends on the first stage of a synchronizer.
+
+The recovered layout keeps each chain's flops, ports and length, and takes them again once the clock
+tree stands, leaf clock net by leaf clock net. The nets follow the mean place of their flops in the
+placed chain, and each net's flops keep their placed order. A hop inside one leaf net shares its
+whole clock path, so the derate of the two branches and their skew no longer reach it. The chains
+then cross 27 to 67 leaf nets each in the core domain, and the top's fabric chain crosses 5 (R20).
 
 Clock gates are ICGx1 cells behind ``nbms_clock_gate``, with the test enable on ``scan_en``, so that
 gated registers shift in scan mode. Each SRAM clock pin is tapped from the clock tree ahead of the
@@ -699,3 +720,53 @@ of the whole design met with 22.4 ps (R13). The slice closed in its first round 
 no change. Four rounds left the crossbar 2.5 ps short at three enables of the batch queue's clock
 gates, which hang at the root of the tree and are fed from ``dec_wr_valid`` through seven cells at
 their fastest sizes (R14). The revision's verdicts are those of R16.
+
+12.3 The recovered layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovered layout is a second 1.02 GHz layout of the frozen netlist. It starts from the base
+layout's placement, so that outlines, pins, macro places, clock definitions and setup port budgets
+are those of release 1.2, and differs from the clock tree on. A diagnosis of the base layout before
+hold repair (R19) found three causes for most of its 12,041 hold buffers. The repair padded ends
+that already met their margin. After the slice's tree it buffered 226 hops, of which 58 missed the
+6 ps margin, and at the top's global route it put 379 buffers on ``dec_rsp_vec`` outputs whose least
+slack was 19.7 ps. Hops between different leaf clock nets missed by the derate and skew of the two
+branches. Port paths miss by the distance in clock arrival between the port's reference register
+and its capturing register, which is the derate of the insertion delay that the two do not share
+(14 ps in the slice) plus the skew between them (about 12 ps in the slice). No chain order or tree
+change removes it.
+
+The recovered layout therefore reorders the chains (section 6), repairs hold only where a class
+misses its own margin, and gives each class at least the largest loss that it was measured to lose
+from the last global route to sign-off's extraction in the recovered layout itself. Hops are
+repaired in a pass of their own, after the functional pass, with every functional end excluded, so
+that each class keeps exactly its margin. The margins are listed below.
+
+==================================================  ==========  =========  ========
+Class                                               nbms_slice  nbms_xbar  nbms_top
+==================================================  ==========  =========  ========
+Functional paths and ports                          10 ps       10 ps      6 ps
+Decoder inputs                                      n/a         17 ps      12 ps
+Detector inputs (``det_in_*``)                      n/a         n/a        12 ps
+Slices' ``conv_e_rsp_*`` outputs into the top       n/a         n/a        15 ps
+Scan hops                                           10 ps       10 ps      10 ps
+==================================================  ==========  =========  ========
+
+The losses that set these margins were measured by ``make rec-loss`` on an earlier recovered layout
+with smaller margins (R20 run 5): in the slice up to 9.0 ps at input ports, 9.4 ps at output ports,
+6.7 ps between registers and 9.7 ps on hops; in the crossbar 5.3 ps at ports other than the
+decoder's, 8.9 ps between registers and on hops, and 16.1 ps at the decoder inputs; at the top
+2.1 ps at ports, 4.8 ps between registers, 6.6 ps on hops and 11.1 ps at the decoder inputs. The
+crossbar's decoder inputs lose most at the batch queue's registers behind clock gates, whose clock
+the global routes read about 10 ps early. The top's decoder inputs reach no register of the top, so
+their margin holds at the crossbar's clock pin for every path into the crossbar. The E responses
+lost 9 ps between the repair's incremental global route and the final one, over wires of up to
+200 um. The detector inputs read 13.2 ps less hold in flat timing than in the top's own sign-off,
+since flat timing takes their budget from the mean clock arrival over every register of the block,
+13 ps before the mean over the top's own registers, so they keep 12 ps at the top. The top adds two
+delay cells ahead of the reset synchronizer to the three of the base tree, since flat timing of
+shift mode, which the flow does not time, read -2.3 ps of hold from ``core_rst_n`` with three cells
+and 3.7 ps with four (R20).
+
+The allowance on the crossbar's decoder inputs is -14 ps (section 5.2). All other constraints are
+those of release 1.2. The layout's figures against release 1.2 are given in R20.

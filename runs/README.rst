@@ -107,6 +107,18 @@ R18     nbms_xbar     1.10 GHz release   -2.5       -6.4      +5.5      0       
 R18     nbms_top      1.10 GHz release   +27.1      0         +8.2      0         0          1,416.3       FAIL: frozen,
                                                                                                            levels
 R18     all           own checks         +24.1      0         +3.2      n/a       n/a        n/a           all pass
+R19     all           hold diagnosis     n/a        n/a       n/a       n/a       n/a        n/a           report
+R20     nbms_xbar     recovered, run 1   n/a        n/a       -2.9      0         0          n/a           hold miss
+R20     nbms_slice    recovered, run 6   n/a        n/a       n/a       0         3          n/a           stopped in
+                      (route)                                                                              route
+R20     nbms_slice    recovered          +70.9      0         +9.9      0         0          1,337.5       all pass but
+                                                                                                           record
+R20     nbms_xbar     recovered          +64.0      0         +6.1      0         0          3,289.8       all pass but
+                                                                                                           record
+R20     nbms_top      recovered, run 7   n/a        n/a       n/a       0         0          n/a           flat hold +2.7
+R20     nbms_top      recovered          +53.1      0         +8.0      0         0          1,272.7       all pass but
+                                                                                                           levels, record
+R20     all           recovered checks   +53.2      0         +8.0      n/a       n/a        n/a           all pass
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

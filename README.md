@@ -102,6 +102,22 @@ Limits of what was checked, not in `signoff/pending`:
 - Verilator can lose a clock event when a process resumes from a delay exactly at the next clock
   fall; the bench checks its clock edges in the generator for that reason, and no log showed it.
 
+## Recovered layout
+
+The recovered layout is a second 1.02 GHz layout of the same frozen netlist, built from the base
+placement with its hold buffers removed at their causes (`doc/plan.rst`, section 12.3). A diagnosis
+of the base layout before repair (R19) found the repair padding ends that already met their margin,
+scan hops crossing clock branches, and port paths missing by the arrival distance to their
+reference register. The recovered layout takes the chains again by leaf clock net after the tree,
+repairs each class of path only where it misses a margin set from its measured loss, and gives the
+crossbar's decoder inputs an allowance of -14 ps in place of -20 ps. In R20 (commit ba0679d) every
+check of its three sign-off configurations passes except `record`, which wants a recorded run, and
+the top's `levels`, which follows from it. It holds 5,597 hold buffers across the block against
+12,041, 197 of them on scan hops against 4,810, with flat hold at +8.0 ps against +3.2 ps and less
+power at every level (21.29, 6.07 and 94.48 mW at release 1.2's SRAM adders, against 21.33, 6.09
+and 94.64). The released revisions are unchanged. Its release verdicts come from the release 2.0
+run.
+
 ![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
 
 ## Targets and results
@@ -144,13 +160,15 @@ and which tool runs each step.
 | `make ci` | The test command: bench, design and lock checks with mutants, the slice through placement, its equivalence proof, early sign-off of every level and the floorplan and scan targets |
 | `make synth` | Synthesis of every level |
 | `make LEVEL.place`, `LEVEL.final` | Layout stages of one level (`nbms_slice`, `nbms_xbar`, `nbms_top`) |
-| `make signoff` | Every level from a clean checkout to GDS, ECOs included, then `signoff run` on each level and each ECO configuration of both revisions, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Every level from a clean checkout to GDS, ECOs and the recovered layout included, then `signoff run` on each level and on each ECO and recovered configuration, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make recovered` | The recovered layout of every level, from the base placement (`make LEVEL.recovered` for one) |
 | `make eco` | The 1.06 GHz and 1.10 GHz ECO stages of every level on its routed database (`make eco110` for the second alone) |
-| `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change counts, ECO flat timing and macro places |
+| `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change counts, ECO flat timing and macro places, and the same for the recovered layout where they apply |
+| `make rec-hold-census`, `rec-loss`, `rec-allowance`, `rec-diagnosis` | The recovered layout's hold buffers by cause, hold lost by class from global route to sign-off, the crossbar's decoder inputs in flat and own timing, and the base layout's hold classes before repair |
 | `make hold-census` | Hold buffers of every routed level, counted by cause |
 | `make bumps` | The top's bump table for sign-off, from its routed grid |
 | `make model` | The two protocol models (outside CI) |
-| `make views` | Hand-off views of the three revisions (`base`, `eco`, `eco110`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
+| `make views` | Hand-off views of the four revisions (`base`, `eco`, `eco110`, `recovered`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
 
 Only `SIGNOFF PASS` from `signoff run` at every level, with the own checks passing, is sign-off.
 Open items stand in `signoff/pending` with their figures.
@@ -160,7 +178,7 @@ Open items stand in `signoff/pending` with their figures.
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and the derivation of sizes and margins
 - `doc/interface.rst`: ports, registers and behaviour, precise enough to verify from
 - `doc/integration.rst`: integration notes
-- `doc/handoff.rst`: the hand-off views of the three revisions, what they rest on and what is open
+- `doc/handoff.rst`: the hand-off views of the four revisions, what they rest on and what is open
 - `doc/design_review.rst`: the design review and the test or run that covers each finding
 - `doc/protocol_model.rst`: the protocol models
 - `doc/verification.rst`: testbenches, coverage and mutants
