@@ -164,6 +164,66 @@ Scan hop buffers, R15               n/a         n/a         n/a         4,810
 Scan hop buffers, recovered         36          41          12          197
 ==================================  ==========  ==========  ==========  ============
 
+The census by class, as ``make rec-hold-census`` prints it, is below.
+
+.. code-block:: text
+
+   Hold buffers of nbms_slice
+   cause                        count   share
+   scan shift hops                 36    7.0%
+   register to register            44    8.6%
+   input ports conv_d_addr         32    6.2%
+   input ports conv_d_vec          95   18.6%
+   input ports conv_e_addr          9    1.8%
+   input ports ctl_clear_word      24    4.7%
+   input ports lane_addr           58   11.3%
+   input ports lane_vec           191   37.3%
+   input ports lane_write           6    1.2%
+   input ports rst_n                3    0.6%
+   input ports scan_en              5    1.0%
+   input ports scan_in              9    1.8%
+   SRAM inputs                      0    0.0%
+   total                          512  100.0%
+   Hold buffers of nbms_xbar
+   cause                        count   share
+   scan shift hops                 41    1.3%
+   register to register           345   11.1%
+   input ports dec_rd_addr        408   13.1%
+   input ports dec_rd_coef         81    2.6%
+   input ports dec_rd_valid        39    1.3%
+   input ports dec_wr_addr        425   13.6%
+   input ports dec_wr_coef          6    0.2%
+   input ports dec_wr_valid         4    0.1%
+   input ports dec_wr_vec        1188   38.1%
+   input ports lane_rsp_valid       1    0.0%
+   input ports lane_rsp_vec       559   17.9%
+   input ports rst_n                2    0.1%
+   input ports scan_in              6    0.2%
+   combinational gate inputs       11    0.4%
+   total                         3116  100.0%
+   Hold buffers of nbms_top
+   cause                            count   share
+   scan shift hops                     12    2.8%
+   register to register                 8    1.8%
+   u_slice_1 outputs to registers       3    0.7%
+   u_slice_2 outputs to registers      81   18.7%
+   u_slice_3 outputs to registers      32    7.4%
+   input ports ahb_hwdata               3    0.7%
+   input ports dec_rd_addr             12    2.8%
+   input ports dec_rd_coef              3    0.7%
+   input ports dec_rd_valid             1    0.2%
+   input ports dec_wr_addr             15    3.5%
+   input ports dec_wr_coef              7    1.6%
+   input ports dec_wr_vec               2    0.5%
+   input ports det_in_llr             253   58.4%
+   input ports scan_in                  1    0.2%
+   u_slice_0 inputs                     0    0.0%
+   u_slice_1 inputs                     0    0.0%
+   u_slice_2 inputs                     0    0.0%
+   u_slice_3 inputs                     0    0.0%
+   u_xbar inputs                        0    0.0%
+   total                              433  100.0%
+
 In the crossbar 2,151 of the 3,116 buffers sit on the decoder inputs (``dec_wr_vec`` 1,188,
 ``dec_wr_addr`` 425, ``dec_rd_addr`` 408, the rest 130) and 559 on ``lane_rsp_vec``. In the slice
 ``lane_vec`` takes 191 and ``conv_d_vec`` 95. At the top the detector inputs take 253 and the
