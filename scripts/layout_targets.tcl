@@ -88,7 +88,8 @@ if {$::env(CHECK_UTILIZATION_PCT) ne ""} {
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  set note [expr {$stage eq "6_final" ? "" : ", before the clock tree and routing"}]
+  # A routed stage is 6_final of any revision (recovered/6_final too)
+  set note [expr {[file tail $stage] eq "6_final" ? "" : ", before the clock tree and routing"}]
   judge [expr {$utilization <= $target}] "utilization" [format \
     "%s %.1f%% (%.0f um2 of cells over %.0f um2 of core less %.0f um2 of SRAM), target %s%%%s" \
     $where $utilization $cell_area $core_area $macro_area $target $note]
