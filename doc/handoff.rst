@@ -242,9 +242,13 @@ the three revisions and signs off nine configurations (release run R16)
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of release     67 min 16 s
 1.2 (release run R18)
 ``make views`` after it in the same clone (R18)                           19 s
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of release     99 min 16 s
+2.0, which builds the four revisions and signs off twelve configurations
+(release run R21)
+``make views`` after it in the same clone (R21, 12 sets, 132 files)       27 s
 ========================================================================  ===============
 
-The release run of release 1.2 therefore had the views of the three revisions 68 minutes after a
+The release run of release 2.0 therefore had the views of the four revisions 100 minutes after a
 clean checkout, by ``make signoff`` and then ``make views``. ``make views`` alone from a clean
 checkout, without sign-off, was not timed.
 

@@ -119,6 +119,24 @@ R20     nbms_top      recovered, run 7   n/a        n/a       n/a       0       
 R20     nbms_top      recovered          +53.1      0         +8.0      0         0          1,272.7       all pass but
                                                                                                            levels, record
 R20     all           recovered checks   +53.2      0         +8.0      n/a       n/a        n/a           all pass
+R21     nbms_slice    release            +69.9      0         +9.4      0         0          1,396.0       SIGNOFF PASS
+R21     nbms_xbar     release            +57.0      0         +5.7      0         0          3,458.1       SIGNOFF PASS
+R21     nbms_top      release (first)    +57.9      0         +8.2      0         0          1,416.3       FAIL: levels,
+                                                                                                           record
+R21     nbms_top      release            +57.9      0         +8.2      0         0          1,416.3       SIGNOFF PASS
+R21     nbms_slice    ECO release        +32.9      0         +9.4      0         0          1,396.0       FAIL: frozen
+R21     nbms_xbar     ECO release        +20.0      0         +5.7      0         0          3,458.1       FAIL: frozen
+R21     nbms_top      ECO release        +35.9      0         +8.2      0         0          1,416.3       FAIL: frozen,
+                                                                                                           levels
+R21     nbms_slice    1.10 GHz release   +7.5       0         +7.3      0         0          1,398.3       SIGNOFF PASS
+R21     nbms_xbar     1.10 GHz release   -2.5       -6.4      +5.5      0         0          3,458.6       FAIL: slack,
+                                                                                                           goals
+R21     nbms_top      1.10 GHz release   +27.1      0         +8.2      0         0          1,416.3       FAIL: frozen,
+                                                                                                           levels
+R21     nbms_slice    recovered release  +70.9      0         +9.9      0         0          1,337.5       SIGNOFF PASS
+R21     nbms_xbar     recovered release  +64.0      0         +6.1      0         0          3,289.8       SIGNOFF PASS
+R21     nbms_top      recovered release  +53.1      0         +8.0      0         0          1,272.7       SIGNOFF PASS
+R21     all           own checks         +24.1      0         +3.2      n/a       n/a        n/a           all pass
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

@@ -100,7 +100,10 @@ at ``record``. Both are settled by the release run with ``--record``.
 
 The table compares each level with R18. Power is sign-off's ``power_mw`` on the bench workload.
 The slice's recovered configuration adds 0.130 and 0.100 mW to each D and E SRAM, 0.008 and
-0.009 mW more than R18's adders, so at R18's adders its figure is 0.052 mW lower than listed.
+0.009 mW more than R18's adders, so its signed-off 21.343 mW reads 21.291 mW at R18's adders,
+0.052 mW lower. The top counts each slice with the power of the slice's own run, so its
+signed-off 94.478 mW reads 4 x 0.052 = 0.208 mW lower at R18's adders, 94.270 mW. The table
+gives both power figures at R18's adders.
 
 ================================  ==================  ==================  ==================
 Figure                            nbms_slice          nbms_xbar           nbms_top
@@ -111,7 +114,7 @@ Cell area, R18 / recovered        1,396.0 / 1,337.5   3,458.1 / 3,289.8   1,416.
 (um2)
 Cells, R18 / recovered            8,948 / 8,262       23,856 / 21,700     11,779 / 10,204
 Utilization, R18 / recovered      52.7% / 50.5%       51.8% / 49.2%       13.1% / 11.8%
-Power, R18 / recovered (mW)       21.329 / 21.291     6.092 / 6.066       94.642 / 94.478
+Power, R18 / recovered (mW)       21.329 / 21.291     6.092 / 6.066       94.642 / 94.270
 SLVT share of cells, recovered    0.6%                10.1%               9.8%
 ================================  ==================  ==================  ==================
 
@@ -269,8 +272,8 @@ Hold buffers across the block, at most      12,041         5,597
 8,000
 Shift-mode hop buffers, at most 1,000       4,810          197
 Flat hold, at least +3.2 ps, +6 ps aimed    +3.2 ps        +8.0 ps
-Power per level not higher                  21.33 / 6.09   21.29 / 6.07 / 94.48 mW
-                                            / 94.64 mW
+Power per level not higher                  21.33 / 6.09   21.29 / 6.07 / 94.27 mW at R18's
+                                            / 94.64 mW     adders
 Scan: 24 chains, shift simulation passes    PASS           PASS
 ==========================================  =============  =====================================
 

@@ -53,6 +53,24 @@ nbms_slice_eco110,setup_slack_ns,0.007523
 nbms_slice_eco110,synth_cells,7033
 nbms_slice_eco110,timed_endpoints,11283
 nbms_slice_eco110,wire_length_um,81667.8
+nbms_slice_recovered,bench_detector_in_cycles,4096
+nbms_slice_recovered,bench_detector_out_cycles,4096
+nbms_slice_recovered,bench_edge_read_cycles,3072
+nbms_slice_recovered,bench_edge_write_cycles,3072
+nbms_slice_recovered,bench_merge_visible_cycles,6
+nbms_slice_recovered,bench_read_latency_cycles,9
+nbms_slice_recovered,cell_area_um2,1337.47
+nbms_slice_recovered,core_area_um2,8267.68
+nbms_slice_recovered,die_area_um2,8465.26
+nbms_slice_recovered,excepted_endpoints,0
+nbms_slice_recovered,exceptions,2
+nbms_slice_recovered,hold_slack_ns,0.009899
+nbms_slice_recovered,period_ns,0.98039
+nbms_slice_recovered,power_mw,21.3426
+nbms_slice_recovered,setup_slack_ns,0.07085
+nbms_slice_recovered,synth_cells,7033
+nbms_slice_recovered,timed_endpoints,11283
+nbms_slice_recovered,wire_length_um,81943.6
 nbms_top,bench_detector_in_cycles,4096
 nbms_top,bench_detector_out_cycles,4096
 nbms_top,bench_edge_read_cycles,3072
@@ -110,6 +128,25 @@ nbms_top_eco110,setup_slack_ns,0.027064
 nbms_top_eco110,synth_cells,3806
 nbms_top_eco110,timed_endpoints,10138
 nbms_top_eco110,wire_length_um,160043
+nbms_top_recovered,bench_detector_in_cycles,4096
+nbms_top_recovered,bench_detector_out_cycles,4096
+nbms_top_recovered,bench_edge_read_cycles,3072
+nbms_top_recovered,bench_edge_write_cycles,3072
+nbms_top_recovered,bench_merge_visible_cycles,6
+nbms_top_recovered,bench_read_latency_cycles,9
+nbms_top_recovered,cell_area_um2,1272.7
+nbms_top_recovered,core_area_um2,59445.8
+nbms_top_recovered,die_area_um2,59500.4
+nbms_top_recovered,excepted_endpoints,3072
+nbms_top_recovered,exceptions,14
+nbms_top_recovered,hold_slack_ns,0.008002
+nbms_top_recovered,max_delays_ns,10.9804
+nbms_top_recovered,period_ns,0.98039
+nbms_top_recovered,power_mw,94.4775
+nbms_top_recovered,setup_slack_ns,0.053121
+nbms_top_recovered,synth_cells,3806
+nbms_top_recovered,timed_endpoints,10138
+nbms_top_recovered,wire_length_um,160847
 nbms_xbar,bench_detector_in_cycles,4096
 nbms_xbar,bench_detector_out_cycles,4096
 nbms_xbar,bench_edge_read_cycles,3072
@@ -164,3 +201,21 @@ nbms_xbar_eco110,setup_slack_ns,-0.00251
 nbms_xbar_eco110,synth_cells,16063
 nbms_xbar_eco110,timed_endpoints,22487
 nbms_xbar_eco110,wire_length_um,131195
+nbms_xbar_recovered,bench_detector_in_cycles,4096
+nbms_xbar_recovered,bench_detector_out_cycles,4096
+nbms_xbar_recovered,bench_edge_read_cycles,3072
+nbms_xbar_recovered,bench_edge_write_cycles,3072
+nbms_xbar_recovered,bench_merge_visible_cycles,6
+nbms_xbar_recovered,bench_read_latency_cycles,9
+nbms_xbar_recovered,cell_area_um2,3289.77
+nbms_xbar_recovered,core_area_um2,6679.97
+nbms_xbar_recovered,die_area_um2,6858.43
+nbms_xbar_recovered,excepted_endpoints,0
+nbms_xbar_recovered,exceptions,2
+nbms_xbar_recovered,hold_slack_ns,0.006076
+nbms_xbar_recovered,period_ns,0.98039
+nbms_xbar_recovered,power_mw,6.06575
+nbms_xbar_recovered,setup_slack_ns,0.06402
+nbms_xbar_recovered,synth_cells,16063
+nbms_xbar_recovered,timed_endpoints,22487
+nbms_xbar_recovered,wire_length_um,138778

@@ -11,35 +11,46 @@ LLRs a cycle to symbol vectors and back.
 The block is built on ASAP7 at 1.02 GHz as three sign-off levels: four bank slices
 (`nbms_slice`, six SRAMs each), the permutation crossbar (`nbms_xbar`) and the top (`nbms_top`)
 with the detector converter, sweep sequencer and AHB-Lite register block. The 1.06 GHz revision
-and the 1.10 GHz speed grade are timing ECOs on the routed databases (`eco/README.rst`).
+and the 1.10 GHz speed grade are timing ECOs on the routed databases (`eco/README.rst`). The
+recovered revision is a second 1.02 GHz layout of the same netlist with fewer hold buffers and
+less power (`doc/plan.rst`, section 12.3).
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
+Release 2.0 hands Sylph-NBMS to chip integration in four revisions: the 1.02 GHz base, the
 1.06 GHz timing ECO and the 1.10 GHz speed grade (`eco110`), both ECOs made on the base's frozen
-routed databases. It is commit fdbc192. Against release 1.1 (af09074) it changes the interface
-specification's section 12, which now states every reset against a transfer by clock edges, and
-the testbench, whose reset trials sweep the write's phase and whose runs print the same lines in
-both simulators (R17). No RTL, constraint, flow or layout file changed. Its release run (R18, in
-`runs/r18_release.rst`) took a fresh clone with an empty build folder through `make signoff
-SIGNOFF_FLAGS=--record`, `signoff run --release` on each of the nine configurations and `make
-views`, in 119 min 13 s. The figures in this file come from that run unless a row names another. Every
-routed DEF and GDS came out byte-identical to release 1.1's (R16). `make ci` passed on a fresh
-clone of fdbc192 with an empty HOME, in 5 min 10 s.
+routed databases, and, new, the recovered revision, a second 1.02 GHz layout of the same frozen
+netlist. It is commit bb52d86. Against release 1.2 (fdbc192) it adds the recovered layout, its
+configurations, its own checks and its documents, and the bench test of commit 03bb739. No RTL,
+and no constraint, flow script or configuration of the released revisions, changed. Its release
+run (R21, in `runs/r21_release.rst`) took a fresh clone with an empty build folder through `make
+signoff SIGNOFF_FLAGS=--record` (99 min 16 s), `signoff run --release` on each of the twelve
+configurations (66 min 2 s) and `make views` (27 s). The figures in this file come from that run
+unless a row names another. Every routed DEF and GDS of the released revisions came out
+byte-identical to release 1.2's (R18), and the recovered ones to R20's. `make ci` passed on a
+fresh clone of bb52d86 with an empty HOME, in 5 min 5 s (R21).
 
-| Level | 1.02 GHz | 1.06 GHz ECO | 1.10 GHz ECO |
-|---|---|---|---|
-| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | SIGNOFF PASS; setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) |
-| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | FAIL: setup -2.5 ps at three queue gate enables (slack, goals); hold +5.5 ps, 143 instances changed (0.60%) |
-| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.80% | FAIL at the frozen `tool:` row and at levels; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed |
+| Level | 1.02 GHz | 1.06 GHz ECO | 1.10 GHz ECO | 1.02 GHz recovered |
+|---|---|---|---|---|
+| `nbms_slice` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +32.9 ps, hold +9.4 ps | SIGNOFF PASS; setup +7.5 ps, hold +7.3 ps, 256 instances changed (2.86%) | SIGNOFF PASS; setup +70.9 ps, hold +9.9 ps |
+| `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only; setup +20.0 ps, hold +5.7 ps | FAIL: setup -2.5 ps at three queue gate enables (slack, goals); hold +5.5 ps, 143 instances changed (0.60%) | SIGNOFF PASS; setup +64.0 ps, hold +6.1 ps |
+| `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels; setup +35.9 ps, hold +8.2 ps, drop 1.80% | FAIL at the frozen `tool:` row and at levels; setup +27.1 ps, hold +8.2 ps, drop 1.86%, no instance changed | SIGNOFF PASS; setup +53.1 ps, hold +8.0 ps, drop 1.73% |
 
 Every verdict above is at the release bars, where nothing may be open. With the pending list, the
-ECO configurations that fail give SIGNOFF OPEN.
+ECO configurations that fail give SIGNOFF OPEN. The release runs went level by level, and the base
+top's first run read the 1.06 GHz partitions' runs, which share the base GDS, and failed at
+`levels` and `record`. The three base runs were made again in the same clone, each top after its
+own partitions, and the top passed (R21, section 2).
 
 Closed:
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
   each level's design bench counting, and every own check passing.
+- The recovered revision is signed off at every level at 980.39 ps: SIGNOFF PASS at the release
+  bars, and every own check passing. It meets each bar of its plan: 5,597 hold buffers across the
+  block (at most 8,000), 197 on scan hops (at most 1,000), flat hold +8.0 ps (at least +3.2 ps,
+  +6 ps aimed at), less power at every level, and the same 24 chains shifted through (section
+  "Recovered layout").
 - The 1.10 GHz slice is signed off: SIGNOFF PASS at the release bars, with its ECO judged by
   sign-off's frozen check on a real change (251 resized, 35 moved, 588 nets rerouted) and
   equivalence to the frozen RTL proved.
@@ -48,13 +59,17 @@ Closed:
   16 phases of the write for each edge count at all three periods, in both simulators and on the
   netlists (R17, design review DR-17). The `command_reset` rows of release 1.1 are gone.
 - The outlines are frozen as numbers in the layout settings and held by the sign-off limits'
-  die-area goals. Every layout rebuilds byte-identical to release 1.1.
+  die-area goals. Every layout of the released revisions rebuilds byte-identical to release 1.2.
 - The 1.06 GHz revision meets timing on the routed databases at every level, with 0 instances
   changed by the ECO stage, and its configurations pass every check but the frozen one.
 - The 1.10 GHz top meets timing in both modes at both corners with no change, and flat timing of
   the 1.10 GHz netlists meets 909.09 ps (+24.1 ps setup, +3.9 ps hold).
-- The hand-off views of the three revisions and every level are built by `make views` from a clean
-  checkout (`doc/handoff.rst`).
+- The hand-off views of the four revisions and every level are built by `make views` from a clean
+  checkout (`doc/handoff.rst`). Each corner's timing view is written in a session of its own, and
+  the views check finds the slow clock-to-output above the typical and the typical above the fast
+  at every output pin of every view.
+- The slice's mutant 27, which R18's release run missed, is caught at every revision in R21 (30 of
+  30), by the test of commit 03bb739.
 
 Open, as listed in `signoff/pending`:
 
@@ -66,7 +81,7 @@ Open, as listed in `signoff/pending`:
 - `nbms_slice_eco:frozen`, `nbms_xbar_eco:frozen`, `nbms_top_eco:frozen` and
   `nbms_top_eco110:frozen`, all with a `tool:` reason. The frozen check stops with "frozen.start is
   the final layout itself" wherever a level meets the period as routed and its ECO DEF equals the
-  base DEF; signoff 1.6d still does so in R18. `make eco-changes` stands in (0 instances changed
+  base DEF; signoff 1.6d still does so in R21. `make eco-changes` stands in (0 instances changed
   there). So the 1.06 GHz revision is not signed off by the command's verdict.
 - `nbms_top_eco110:levels`: the top's 1.10 GHz configuration fails its levels check because the
   crossbar's 1.10 GHz configuration does not pass, as the top's 1.06 GHz configuration does for
@@ -74,12 +89,12 @@ Open, as listed in `signoff/pending`:
 
 Limits of what was checked, not in `signoff/pending`:
 
-- Mutants at the release bars (design bench alone): in R18 the slice's count fell from R16's 30 of
-  30 to 29 at 1.02 and 1.10 GHz, since mutant 27 (the flush of a partial D word) was no longer
-  reached by the random run after the bench's clock and stimulus changes. Commit 03bb739, after the
-  release, adds a test that catches it: whole release runs of the slice at that commit give 30 of
-  30 at 1.02 and 1.10 GHz (R18, section 6), but no clean-clone release run includes it.
-
+- Sign-off's `levels` check at a top takes each partition's run on the same GDS and RTL from the
+  runs beside the top's own. The base and 1.06 GHz partitions share their GDS, so a top's release
+  run reads whichever of the two was run last: each revision's partitions must be run right before
+  its top, and no file of the project holds that order. In R21 the base top's first release run
+  read the 1.06 GHz runs and failed; run again after its own partitions, it passed. The same
+  reading would let the 1.06 GHz top read the base partitions' passing runs, at another period.
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
   top's static drop rests on them.
 - The DRC deck runs on windows that sign-off samples; the rest of each die is not checked.
@@ -88,11 +103,19 @@ Limits of what was checked, not in `signoff/pending`:
   section 2; R10). The top's margin mutant is proved equivalent in some runs and not in others.
 - Flat hold across the levels passes by only 3.2 ps in the base and 1.06 GHz revisions and 3.9 ps
   at 1.10 GHz (shift mode, fast corner), against the 6 ps that each level keeps in its own layout.
-- The crossbar's decoder hold allowance of -20 ps costs it about 1,000 hold buffers and 183 ps of
-  its worst setup path; about -10 ps would do by the measured arrivals, which no run has checked
-  (`doc/plan.rst`, section 5.2). Hold buffers by cause are counted in R15.
+  The recovered revision has +8.0 ps (functional mode, fast corner).
+- The released crossbar keeps its decoder hold allowance of -20 ps, which costs it about 1,000
+  hold buffers and 183 ps of its worst setup path. The recovered crossbar uses -14 ps, derived
+  from the base layout's flat and own timing (`doc/plan.rst`, section 5.2, R19); in the recovered
+  layout flat timing reads the decoder-input registers at least 27.7 ps, and the top meets hold at
+  sign-off (R20). Hold buffers by cause are counted in R15 and R20.
 - The crossbar's cells crowd its west edge and leave 13% of its core nearly empty along the south
-  and east edges (`doc/plan.rst`, section 7.4); the outline is frozen.
+  and east edges (`doc/plan.rst`, section 7.4); the outline is frozen. The recovered crossbar
+  holds 33.0% of its cell area in the west 20 um band (33.4% released) and its densest 10 um bin
+  at 75.9% (84.3%).
+- The own utilization check of the recovered layout printed "before the clock tree and routing"
+  in R21, though its figures are those of the routed databases; commit e0fd7d5, after the
+  release, corrects the wording (R21, section 3).
 - The ECO stage's own timing of port paths differs from sign-off's, since the constraints pick the
   port budgets' reference register before extraction (51 ps apart in the slice, R13), so the stage
   judges setup between registers and leaves port paths to sign-off.
@@ -110,43 +133,60 @@ of the base layout before repair (R19) found the repair padding ends that alread
 scan hops crossing clock branches, and port paths missing by the arrival distance to their
 reference register. The recovered layout takes the chains again by leaf clock net after the tree,
 repairs each class of path only where it misses a margin set from its measured loss, and gives the
-crossbar's decoder inputs an allowance of -14 ps in place of -20 ps. In R20 (commit ba0679d) every
-check of its three sign-off configurations passes except `record`, which wants a recorded run, and
-the top's `levels`, which follows from it. It holds 5,597 hold buffers across the block against
-12,041, 197 of them on scan hops against 4,810, with flat hold at +8.0 ps against +3.2 ps and less
-power at every level (21.29, 6.07 and 94.48 mW at release 1.2's SRAM adders, against 21.33, 6.09
-and 94.64). The released revisions are unchanged. Its release verdicts come from the release 2.0
-run.
+crossbar's decoder inputs an allowance of -14 ps in place of -20 ps. Its outlines, partition pins,
+macro places, clocks, uncertainty and port budgets are the base revision's. It is signed off at
+every level in release 2.0 (R21); its layout runs and figures are in R20 (commit ba0679d), and its
+DEF and GDS are byte-identical in both runs.
+
+| Figure | Release 1.2 (R15, R18) | Recovered (R20, R21) | Bar |
+|---|---|---|---|
+| Sign-off at 980.39 ps, every level, release bars | SIGNOFF PASS | SIGNOFF PASS | PASS |
+| Hold buffers across the block (slice x4) | 12,041 | 5,597 | at most 8,000 |
+| Shift-mode hop buffers across the block | 4,810 | 197 | at most 1,000 |
+| Flat hold, every mode and corner | +3.2 ps | +8.0 ps | at least +3.2 ps, +6 ps aimed at |
+| Power, slice / crossbar / top, at release 1.2's SRAM adders | 21.33 / 6.09 / 94.64 mW | 21.29 / 6.07 / 94.27 mW | not higher |
+| Scan | 24 chains, shift simulation passes | the same; longest chain 1,060 flops (core), 93 (fabric) | the same |
+| Setup slack, slice / crossbar / top | +69.9 / +57.0 / +57.9 ps | +70.9 / +64.0 / +53.1 ps | at least 0 |
+| Hold slack, slice / crossbar / top | +9.4 / +5.7 / +8.2 ps | +9.9 / +6.1 / +8.0 ps | at least 0 |
+| Cell area, slice / crossbar / top | 1,396.0 / 3,458.1 / 1,416.3 um2 | 1,337.5 / 3,289.8 / 1,272.7 um2 | |
+| Utilization in the frozen outline, slice / crossbar / top | 52.7% / 51.8% / 13.1% | 50.5% / 49.2% / 11.8% | |
+| Crossbar: west 20 um band, densest 10 um bin | 33.4%, 84.3% | 33.0%, 75.9% | |
+
+The recovered configurations add 0.130 and 0.100 mW to each D and E SRAM, 9 uW above the 3.0 mW
+floor at the least SRAM. As signed off with those adders, power is 21.34, 6.07 and 94.48 mW; the
+table gives it at release 1.2's adders, as its bar asks. R20 gives the hold buffers by class at
+each level.
 
 ![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the table: R18 is release 1.2's run at fdbc192, whose layouts and timing figures equal those of R16 (release 1.1) and, for the base and 1.06 GHz revisions, of R12; R13 and R14 are the 1.10 GHz rounds.
+The figures below come from the runs named in the table: R21 is release 2.0's run at bb52d86, whose layouts and figures of the released revisions equal those of R18 (release 1.2), R16 (release 1.1) and, for the base and 1.06 GHz revisions, R12; R13 and R14 are the 1.10 GHz rounds, and R20 the recovered layout's runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R18 |
-| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R18 |
-| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R18 |
-| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +3.9 ps hold | R18 |
-| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R18 |
-| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R18 |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R18 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R18 |
-| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R18 |
-| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R18 |
-| Top channels | at most 12 um | 12.0 um | R18 |
-| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top; at 1.10 GHz 3.0%, 9.5%, 9.0% | R18 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R18 |
-| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R18 |
-| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R18 |
-| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +3.9 ps (1.10 GHz) | R18 |
+| Core clock, base | 1.02 GHz (980.39 ps) | setup slack +69.9 ps slice, +57.0 ps crossbar, +57.9 ps top | R21 |
+| Hold (FF corner) | at least 0 | +9.4 ps slice, +5.7 ps crossbar, +8.2 ps top | R21 |
+| Core clock, ECO | 1.06 GHz (943.40 ps) | setup slack +32.9 ps slice, +20.0 ps crossbar, +35.9 ps top at sign-off; flat +40.7 ps setup, +3.2 ps hold | R21 |
+| Core clock, speed grade | 1.10 GHz (909.09 ps) | setup slack +7.5 ps slice, -2.5 ps crossbar (missed), +27.1 ps top at sign-off; hold +7.3, +5.5, +8.2 ps; flat +24.1 ps setup, +3.9 ps hold | R21 |
+| ECO changes | at most 3% of each level's instances | 0 at every level at 1.06 GHz; 2.86% slice, 0.60% crossbar, 0 top at 1.10 GHz | R21 |
+| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R21 |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC; sign-off `sdc` passes | R21 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R21 |
+| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R21 |
+| Frozen outline | die area of record, 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 slice, 6,858.43 crossbar, 59,500.40 top | R21 |
+| Top channels | at most 12 um | 12.0 um | R21 |
+| SLVT share | at most 35% | 0.8% slice, 9.1% crossbar, 9.0% top; at 1.10 GHz 3.0%, 9.5%, 9.0% | R21; 1.10 GHz R16 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31% slice, 0.20% crossbar, 1.73% top (1.86% at 1.10 GHz) | R21 |
+| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least, after `power.macro_mw` | R21 |
+| Port-register clock skew | within 49 ps of the mean | 30.2 ps (slow), 17.8 ps (fast), flat | R21 |
+| Flat timing across the levels | setup and hold at least 0 | +62.7 ps setup, +3.2 ps hold (1.02 GHz); +40.7 ps, +3.2 ps (1.06 GHz); +24.1 ps, +3.9 ps (1.10 GHz) | R21 |
+| Recovered revision | 1.02 GHz, hold buffers and power below release 1.2 | setup +70.9 / +64.0 / +53.1 ps, hold +9.9 / +6.1 / +8.0 ps; flat +53.2 ps setup, +8.0 ps hold; 5,597 hold buffers, 197 on scan hops | R21, R20 |
 | Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
-| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R18 |
-| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R18 |
+| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R21 |
+| Cells | about 112,000 placed (first estimate); 71,427 routed (plan, corrected to the measured sizes) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top (71,427), taps aside | R21 |
 
 ## Building
 
