@@ -38,7 +38,7 @@ SIGNOFF_EXTRA   ?=
 SIGNOFF_SCRIPTS ?=
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-summary equiv sim model early ci signoff views clean \
+.PHONY: synth synth-summary equiv sim model early ci signoff release views clean \
         $(LEVELS:=.synth) $(LEVELS:=.equiv) $(LEVELS:=.early) $(LEVELS:=.signoff) \
         ci-checks ci-lanes1 ci-place ci-equiv ci-early ci-floorplan bumps bumps-check
 
@@ -155,6 +155,30 @@ bumps-check: build/$(TOP_LEVEL)/6_final.def
 $(foreach level,$(LEVELS),$(eval $(level).signoff: $(SIGNOFF_INPUTS_$(level))))
 $(LEVELS:=.signoff):
 	signoff run signoff/$(basename $@).toml $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
+# Release runs
+# ----------------------------------------------------------------------------
+
+# Every configuration at the release bars, each in its own folder under
+# RELEASE_OUT, after make signoff. A top's levels check takes each partition's
+# run on the same GDS and RTL from the runs beside its own, and the base and
+# 1.06 GHz partitions share their GDS, so each revision's partitions run right
+# before its top: revision by revision, slice, crossbar, top. The target lists
+# every verdict and fails unless every configuration passes.
+RELEASE_OUT     ?= build/release
+RELEASE_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level).toml) $(SIGNOFF_EXTRA)
+
+release:
+	@rm -rf $(RELEASE_OUT); mkdir -p $(RELEASE_OUT); failed=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --release --out $(RELEASE_OUT)/$$name > $(RELEASE_OUT)/$$name.log 2>&1 || failed=1; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(RELEASE_OUT)/$$name.log | tail -n 1); \
+	  [ -n "$$verdict" ] || { verdict="no verdict line in $(RELEASE_OUT)/$$name.log"; failed=1; }; \
+	  echo "release: $$verdict"; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "release: not every configuration is signed off at the release bars" >&2; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Own sign-off checks
