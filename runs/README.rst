@@ -137,6 +137,8 @@ R21     nbms_slice    recovered release  +70.9      0         +9.9      0       
 R21     nbms_xbar     recovered release  +64.0      0         +6.1      0         0          3,289.8       SIGNOFF PASS
 R21     nbms_top      recovered release  +53.1      0         +8.0      0         0          1,272.7       SIGNOFF PASS
 R21     all           own checks         +24.1      0         +3.2      n/a       n/a        n/a           all pass
+R21     all           make release       n/a        n/a       n/a       n/a       n/a        n/a           verdicts as
+                                                                                                           above
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

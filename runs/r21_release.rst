@@ -226,3 +226,37 @@ release runs.
   allowance and diagnosis targets, are not part of ``make signoff`` and did not run in the clone.
   The recovered DEFs equal R20's, whose census and losses stand.
 * The DRC deck runs on the windows that sign-off samples, as in every run.
+
+6 After the release
+===================
+
+Commit e0fd7d5 corrects the wording of the own utilization check (section 3).
+
+Commit 60b65d1 adds ``make release``, which runs ``signoff run --release`` on all twelve
+configurations, each in its own folder under ``build/release``, revision by revision with each
+revision's partitions right before its top, lists every verdict and fails unless all pass. It ran
+in the release clone, checked out at 60b65d1 on the build of this record, in 62 min 50 s. The
+commits after the release change no input of a layout; of sign-off's inputs they change only
+``runs/signoff.csv``, to the rows that this record's ``--record`` wrote. Every top read its own
+revision's partition runs (the 1.06 GHz top's log names ``build/release/nbms_slice_eco`` and
+``nbms_xbar_eco``), and the verdicts equal those of section 2, with the base top passing in its
+first run:
+
+.. code-block:: text
+
+   release: SIGNOFF PASS nbms_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: SIGNOFF FAIL nbms_slice_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_xbar_eco (not signed off): 28 passed; failed: frozen; not applicable: macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_top_eco (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_eco110: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_xbar_eco110 (not signed off): 27 passed; failed: slack, goals; not applicable: macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_top_eco110 (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_recovered: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar_recovered: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top_recovered: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: not every configuration is signed off at the release bars
+
+The base top counted 30 of 30 mutants in this run and its power was 94.642 mW, the 1.06 GHz top's
+98.111 mW and the 1.10 GHz top's 101.784 mW, as in section 2. This run is not from a clean clone.

@@ -40,7 +40,8 @@ Every verdict above is at the release bars, where nothing may be open. With the 
 ECO configurations that fail give SIGNOFF OPEN. The release runs went level by level, and the base
 top's first run read the 1.06 GHz partitions' runs, which share the base GDS, and failed at
 `levels` and `record`. The three base runs were made again in the same clone, each top after its
-own partitions, and the top passed (R21, section 2).
+own partitions, and the top passed (R21, section 2). `make release`, added after the release,
+runs the twelve in that order.
 
 Closed:
 
@@ -92,9 +93,10 @@ Limits of what was checked, not in `signoff/pending`:
 - Sign-off's `levels` check at a top takes each partition's run on the same GDS and RTL from the
   runs beside the top's own. The base and 1.06 GHz partitions share their GDS, so a top's release
   run reads whichever of the two was run last: each revision's partitions must be run right before
-  its top, and no file of the project holds that order. In R21 the base top's first release run
-  read the 1.06 GHz runs and failed; run again after its own partitions, it passed. The same
-  reading would let the 1.06 GHz top read the base partitions' passing runs, at another period.
+  its top. In R21 the base top's first release run read the 1.06 GHz runs and failed; run again
+  after its own partitions, it passed. `make release` (commit 60b65d1, after the release) holds
+  that order, and its run on R21's build gave the same verdicts (R21, section 6). Run by hand in
+  another order, the 1.06 GHz top could read the base partitions' passing runs, at another period.
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
   top's static drop rests on them.
 - The DRC deck runs on windows that sign-off samples; the rest of each die is not checked.
@@ -201,6 +203,7 @@ and which tool runs each step.
 | `make synth` | Synthesis of every level |
 | `make LEVEL.place`, `LEVEL.final` | Layout stages of one level (`nbms_slice`, `nbms_xbar`, `nbms_top`) |
 | `make signoff` | Every level from a clean checkout to GDS, ECOs and the recovered layout included, then `signoff run` on each level and on each ECO and recovered configuration, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | After `make signoff`: `signoff run --release` on all twelve configurations, each in its own folder under `build/release`, revision by revision with each revision's partitions right before its top; lists every verdict and fails unless all pass |
 | `make recovered` | The recovered layout of every level, from the base placement (`make LEVEL.recovered` for one) |
 | `make eco` | The 1.06 GHz and 1.10 GHz ECO stages of every level on its routed database (`make eco110` for the second alone) |
 | `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change counts, ECO flat timing and macro places, and the same for the recovered layout where they apply |
