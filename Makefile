@@ -12,6 +12,7 @@ include tools/flow.mk
 -include tools/layout.mk
 -include tools/eco.mk
 -include tools/recovered.mk
+-include tools/grade110.mk
 -include formal/model.mk
 
 # ----------------------------------------------------------------------------
@@ -208,7 +209,7 @@ include tools/checks.mk
 
 CHECKS      := scan-chains reset-states flat-timing port-clocks layout-targets sram-power eco-changes \
                eco-flat-timing macro-places
-CHECKS      += $(REC_CHECKS)
+CHECKS      += $(REC_CHECKS) $(G_CHECKS)
 CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
                case.layout-tight case.sram-short case.eco-replaced case.macro-moved \
                case.bench-seq-late case.bench-rule-n3 case.bench-rule-c4

@@ -627,11 +627,66 @@ inner corner, so each inside path is a buffer and a short wire.
 Partition ports are registered on both sides of the top wire. A partition output keeps 25% of the
 1.02 GHz period inside (245.1 ps, for a register and a buffer), an input 45% (441.2 ps, for a small
 choice or check in front of its first register), and the top's wire between two partition registers
-30% (294.1 ps, less 30 ps of uncertainty), for runs of up to about 250 um along the spine. The
+30% (294.1 ps), for runs of up to about 250 um along the spine. Each level's own sign-off takes the
+30 ps setup uncertainty inside its budget, so a partition's paths have 215.1 ps after an output and
+411.2 ps before an input, and a flat path, which counts the uncertainty once, leaves the wire 324.1 ps. The
 budgets are written in ps and stay frozen for the 1.06 GHz revision, whose 37 ps come out of the
 top wire and the partitions' internal paths, and for the 1.10 GHz revision, whose 71 ps the
 partitions' port paths cannot all give (R13). The first synthesis showed the inputs' choice and
 check logic (R01), which set the 45% share.
+
+The 1.10 GHz grade (``grade110``, section 12.4) is a layout of its own, so its partition budgets are
+derived again at 909.09 ps from the needs of the routed base, 1.10 GHz and recovered layouts at the
+slow corner (R22). A level's own sign-off takes the 30 ps setup uncertainty inside its budget, so
+the time inside a partition is the period less the uncertainty less the budget outside. The worst
+needs inside, read from those layouts' sign-off runs as the time allowed less the slack left, are
+listed below.
+
+==========================================  ===========  =============  =================
+Pin group                                   Need (ps)    Where          Grade inside (ps)
+==========================================  ===========  =============  =================
+Slice inputs (``lane_valid``, a check)      341.3        base           379.1
+Slice outputs (``lane_rsp_vec``)            144.2        recovered      197.3
+Crossbar inputs other than the decoder's    188.7        base           379.1
+Crossbar outputs other than the decoder's   151.1        recovered      197.3
+Decoder inputs (``dec_wr_addr``)            393.4        base           411.0
+Decoder outputs (``dec_rsp_vec``)           260.4        recovered      411.0
+==========================================  ===========  =============  =================
+
+A sign-off run keeps one path for each endpoint, so a group whose paths all end where another start
+is worse shows no figure of its own (the sequencer's ``ctl_decode`` into the crossbar). Each run's
+worst slack still bounds every group of that run, so the table's worst figures hold.
+
+The 55% and 75% shares of the period outside therefore stand at 909.09 ps: 500.0 ps before an input
+and 681.8 ps after an output, which leave 37.8 ps over the slice's lane checks and 46.2 ps over the
+crossbar's lane outputs. The decoder pins take the top's 409 ps plus the strip's 59.1 ps (R10),
+468.1 ps, which leaves 17.6 ps over the worst decoder input. The shift budgets stay as they are.
+
+The strip's share is what the top adds to a decoder path beyond the crossbar's own count: the top's
+pin and buffer, the wire to the crossbar's buffer, and the distance between the two levels' reference
+registers. The released pairs of top and crossbar show up to 61.4 ps (1.10 GHz ECO) and 70.9 ps
+(recovered) on their worst decoder inputs, so a crossbar closed to 0 ps on a decoder input could
+leave a top of those layouts up to 11.8 ps short. The grade's own pair adds 56.1 ps on its worst
+decoder input, ``dec_wr_valid[3]`` (crossbar +49.1 ps, top +52.1 ps, R22), so the decoder pins, like
+the lanes, are judged at the top, where sign-off times them end to end through the crossbar's views.
+
+The partitions' uniform budgets leave the top wire 302.7 ps of a flat path (909.09 ps less the
+uncertainty and the two inside budgets). The longest spine runs need more: from the far slice's
+``lane_rsp_vec`` to the crossbar 490.2 ps, from the crossbar's ``lane_vec`` to the far slice
+439.5 ps and from the sequencer's ``decode_q`` to the crossbar 408.1 ps, each a chain of about ten
+repeaters (R22). Those paths use much less than the partitions' shares at their ends (95 ps in the
+slice's output and 102 ps in the crossbar's input on the worst of them), and the top's own sign-off
+times every path between partitions end to end through the partitions' views, as flat timing does
+through their netlists. The budgets of the grade therefore hold the partitions' port paths, and the
+top's runs are judged at the top.
+
+=========  ===================  ===========  ============  ===============  ===========
+Interface  Revision             Period (ps)  Outside (ps)  Share of period  Inside (ps)
+=========  ===================  ===========  ============  ===============  ===========
+Partition  1.10 GHz grade, in   909.09       500.0         55.00%           379.1
+Partition  1.10 GHz grade, out  909.09       681.8         75.00%           197.3
+Decoder    1.10 GHz grade pins  909.09       468.1         51.49%           411.0
+=========  ===================  ===========  ============  ===============  ===========
 
 11.6 SRAM clock tap
 ~~~~~~~~~~~~~~~~~~~
