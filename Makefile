@@ -279,7 +279,7 @@ check-cases:
 # Hand-off views of every level and revision
 # ----------------------------------------------------------------------------
 
-REVISIONS    := base eco eco110 recovered
+REVISIONS    := base eco eco110 recovered grade110
 VIEW_CORNERS ?= slow typical fast
 
 # Results of each revision, as the layout and ECO includes leave them
@@ -287,6 +287,7 @@ $(foreach level,$(LEVELS),$(eval RESULTS_base_$(level) ?= build/$(level)))
 $(foreach level,$(LEVELS),$(eval RESULTS_eco_$(level)  ?= build/$(level)/eco))
 $(foreach level,$(LEVELS),$(eval RESULTS_eco110_$(level) ?= build/$(level)/eco110))
 $(foreach level,$(LEVELS),$(eval RESULTS_recovered_$(level) ?= build/$(level)/recovered))
+$(foreach level,$(LEVELS),$(eval RESULTS_grade110_$(level) ?= build/$(level)/grade110))
 
 # Core clock period of each revision, which the check finds in its SDC
 PERIOD_NS_base  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
@@ -294,6 +295,7 @@ PERIOD_NS_base  = $(shell python3 -c 'import json, sys; print(json.load(open(sys
 PERIOD_NS_eco    = $(ECO_PERIOD_NS_eco)
 PERIOD_NS_eco110 = $(ECO_PERIOD_NS_eco110)
 PERIOD_NS_recovered = $(PERIOD_NS_base)
+PERIOD_NS_grade110  = $(ECO_PERIOD_NS_grade110)
 
 # Constraints of each view, and the revision that they read: the recovered
 # layout reads the base revision's clocks and its own constraints where
@@ -301,6 +303,10 @@ PERIOD_NS_recovered = $(PERIOD_NS_base)
 $(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval VIEW_SDC_recovered_$(level)_$(mode) ?= \
   $(firstword $(wildcard constraints/recovered/$(level).$(mode).sdc) constraints/$(level).$(mode).sdc))))
 SDC_REVISION_recovered := base
+
+# The 1.10 GHz grade reads its own functional constraints, which name no
+# revision, and the shift constraints of every revision
+$(foreach level,$(LEVELS),$(eval VIEW_SDC_grade110_$(level)_func ?= constraints/grade110/$(level).func.sdc))
 
 handoff_files = $(addprefix build/views/$(1)/$(2)/$(2),.gds .lef .v .func.sdc .shift.sdc \
                   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))

@@ -11,9 +11,9 @@ Sylph-NBMS design review
 The plan was reviewed before design work by independent readings that had only the requirements and
 the plan, and it was then revised as the table below shows. A second reading of the plan after RTL
 freeze gave findings DR-14 to DR-16. DR-17 came from the sign-off runs at 909.09 ps of release 1.1
-(R14, R16). Findings RL-1 to RL-8, on the recovered layout, are listed in the last section. Bench
-runs are named by their ``+test`` argument, the protocol models run with ``make model``, and run
-records are kept under ``runs/``.
+(R14, R16). Findings RL-1 to RL-8, on the recovered layout, and GR-1 to GR-5, on the 1.10 GHz
+grade, are listed in the last two sections. Bench runs are named by their ``+test`` argument, the
+protocol models run with ``make model``, and run records are kept under ``runs/``.
 
 +---------+-------------------------+----------+-------------------------+-------------------------+
 | Finding | Failing case            | Severity | Fix, or reason for none | Covered by              |
@@ -255,3 +255,79 @@ final runs. The findings and their coverage are listed below.
 |         | driven old scan inputs  |          | driver in turn if that  |                         |
 |         | without a load.         |          | is left without a load. |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+
+
+1.10 GHz grade
+==============
+
+The grade's port budgets (plan section 11.5), its port reference in the layout stages and the move
+of the batch queue's clock gates (section 12.4) were read against the measured needs of the routed
+base, 1.10 GHz and recovered layouts and against the grade's first stage reports, independently of
+their writer, before the grade's final runs. The findings and their coverage are listed below. The
+reading found the port reference and the gate move's logic sound: every queue register keeps
+exactly one gate of its own entry, with the RTL's enable and ``scan_en``.
+
++---------+-------------------------+----------+-------------------------+-------------------------+
+| Finding | Failing case            | Severity | Fix, or reason for none | Covered by              |
++=========+=========================+==========+=========================+=========================+
+| GR-1    | The decoder pins' 468.1 | high     | Section 11.5 states the | R22 section 2,          |
+|         | ps takes R10's 59.1 ps  |          | share measured on each  | nbms_top_grade110       |
+|         | strip share from one    |          | pair and judges the     | sign-off (slack)        |
+|         | pin. The released pairs |          | decoder pins at the     |                         |
+|         | of top and crossbar add |          | top, as the lanes are.  |                         |
+|         | up to 61.4 ps (1.10 GHz |          | The grade's own pair    |                         |
+|         | ECO) and 70.9 ps        |          | adds 56.1 ps on its     |                         |
+|         | (recovered) on their    |          | worst decoder input,    |                         |
+|         | worst decoder inputs,   |          | and its top passes with |                         |
+|         | so a crossbar closed to |          | the crossbar's views.   |                         |
+|         | 0 ps on such an input   |          |                         |                         |
+|         | would leave those tops  |          |                         |                         |
+|         | up to 11.8 ps short.    |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| GR-2    | The needs table named   | low      | The rows are corrected, | R22 section 2           |
+|         | dec_wr_valid at 385.4   |          | the margin over the     |                         |
+|         | ps and dec_rd_ready at  |          | worst decoder input is  |                         |
+|         | 259.9 ps as the worst   |          | 17.6 ps, and section    |                         |
+|         | decoder needs, where    |          | 12.4 and R22 are        |                         |
+|         | dec_wr_addr needs 393.4 |          | written.                |                         |
+|         | ps and dec_rsp_vec      |          |                         |                         |
+|         | 260.4 ps. The text      |          |                         |                         |
+|         | cited a section and a   |          |                         |                         |
+|         | run record that did not |          |                         |                         |
+|         | yet exist.              |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| GR-3    | Section 11.5 gave the   | low      | The 1.02 GHz figures    | Section 11.5            |
+|         | 1.02 GHz partitions     |          | are restated as 215.1,  |                         |
+|         | 245.1 ps after an       |          | 411.2 and 324.1 ps by   |                         |
+|         | output and 441.2 ps     |          | the same rule. The      |                         |
+|         | before an input, with   |          | budgets themselves do   |                         |
+|         | the uncertainty taken   |          | not change.             |                         |
+|         | from the wire, while    |          |                         |                         |
+|         | the grade's rows take   |          |                         |                         |
+|         | it inside each level as |          |                         |                         |
+|         | sign-off does.          |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| GR-4    | The needs script read   | low      | The wire now ends at    | R22 sections 2 and 4    |
+|         | one sign-off row per    |          | the sink's first input  |                         |
+|         | endpoint, so the        |          | pin and each group      |                         |
+|         | sequencer's ctl_decode  |          | keeps its report.       |                         |
+|         | into the crossbar had   |          | Section 11.5 states     |                         |
+|         | no figure, and the      |          | that each run's worst   |                         |
+|         | slice's conv_e_valid    |          | slack bounds every      |                         |
+|         | read 120 ps better than |          | group. R22 names the    |                         |
+|         | the layout's own        |          | conv_e_valid figure as  |                         |
+|         | timing. The flat wire   |          | an artefact of the      |                         |
+|         | ended at the sink's     |          | table.                  |                         |
+|         | first cell output, and  |          |                         |                         |
+|         | each group's path       |          |                         |                         |
+|         | report was overwritten. |          |                         |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+| GR-5    | The comment of the gate | low      | The comment now says    | R22 section 3 (make     |
+|         | move said one copy per  |          | one gate per load,      | g-gates)                |
+|         | net at the cut, where   |          | which keeps each ICGx1  |                         |
+|         | the code puts one gate  |          | driving one buffer. The |                         |
+|         | ahead of each leaf      |          | enable fanout is        |                         |
+|         | buffer: 82 gates on 18  |          | repaired by the flow,   |                         |
+|         | nets, each enable       |          | and the enables keep    |                         |
+|         | driving up to 21 gates. |          | 45.8 ps after the tree. |                         |
++---------+-------------------------+----------+-------------------------+-------------------------+
+

@@ -305,7 +305,8 @@ whole clock path, so the derate of the two branches and their skew no longer rea
 then cross 27 to 67 leaf nets each in the core domain, and the top's fabric chain crosses 5 (R20).
 
 Clock gates are ICGx1 cells behind ``nbms_clock_gate``, with the test enable on ``scan_en``, so that
-gated registers shift in scan mode. Each SRAM clock pin is tapped from the clock tree ahead of the
+gated registers shift in scan mode. In the 1.10 GHz grade the batch queue's gates sit two buffers down
+their branches, with copies at each leaf buffer (section 12.4). Each SRAM clock pin is tapped from the clock tree ahead of the
 register leaves, at least 55 ps before the registers at the fast corner and about 100 ps before them
 at the slow one (section 11.6).
 
@@ -825,3 +826,33 @@ and 3.7 ps with four (R20).
 
 The allowance on the crossbar's decoder inputs is -14 ps (section 5.2). All other constraints are
 those of release 1.2. The layout's figures against release 1.2 are given in R20.
+
+12.4 The 1.10 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade (``grade110``) is a layout of the frozen RTL and synthesis netlist at 909.09 ps, for a later
+tapeout. It is not an ECO: the 1.06 GHz and 1.10 GHz ECOs stay the revisions of record of the late
+change. The grade starts from the base floorplan, so outlines, pins and their order, macro places,
+power grid, bumps, clocks, uncertainty, derates, the fabric and shift periods and the top's port
+budgets of the 1.10 GHz revision are kept, and the partitions drop into the same top floorplan. It is
+placed, clocked and routed at 909.09 ps with the partition budgets of section 11.5, and takes the
+recovered layout's methods: chains by leaf clock net after the tree, and hold repair by class only
+where a class misses its margin.
+
+The batch queue's four clock gates hang at the root of the crossbar's tree. After the tree their clock
+arrived 158 ps before the port reference register, and their enables from ``dec_wr_valid`` kept
+22.2 ps against the flow's 40 ps margin (R22). Each gate is therefore moved two buffers down its own
+branch once the tree stands. The two buffers above the cut take the free clock, and the gate or a
+copy with the same enable and test enable drives each leaf buffer below it, 82 gates in all. The
+clock path to each register keeps the same cells in another order, so the insertion delay and the
+balance of the tree do not change, and the gates' clock now arrives 72 to 83 ps before the reference.
+The enables keep 45.8 ps after the tree. Sign-off's equivalence and RTL checks prove the moved gates.
+
+Placement's repair at 909.09 ps put one buffer behind two of the crossbar's chain ends that feeds
+both the scan output and logic. The recovered layout's chain walk would reconnect that buffer to the
+new last flop and move the logic with it, which sign-off's equivalence check showed on the grade's
+first crossbar (R22). The grade's walk stops below the first net with another load, so only the scan
+output's wire moves. The recovered layout has no such shared buffer.
+
+The stages time shift mode at the fast corner after the tree and after global routing, each as a
+session of its own, and print the port reference that the constraints take once the tree stands.

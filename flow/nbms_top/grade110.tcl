@@ -3,34 +3,33 @@
 # Top-level settings of the 1.10 GHz grade
 # ------------------------------------------------------------------------------
 
-# Hold margins by class, first set from the recovered layout's losses from
-# the last global route to sign-off's extraction (R20): scan hops lost
-# 11.2 ps in shift mode against 10 ps, so they keep 12 ps here. The slices' E responses into
-# the converter lost 9 ps between the repair's incremental global route and
-# the final one, over wires of up to 200 um. The decoder inputs reach no
-# register of this level, so their margin holds at the crossbar's clock pin
-# for every path into the crossbar.
-#
-# The detector inputs read 13.2 ps less hold in flat timing than in the
-# top's sign-off, since the mean arrival of the core clock over every
-# register of the block, their budget's reference in flat timing, comes
-# 13 ps before the mean over the top's own registers. With 6 ps here the
-# worst of them kept 2.7 ps in flat timing (R20).
+# Hold margins by class, each at least the largest loss that the class
+# showed from the last global route to sign-off's extraction in this grade
+# (R22 run 4), in either mode: register to register 11.8 ps (the
+# converter's D vectors), scan hops 11.0 ps, decoder inputs 7.8 ps, other
+# ports 2.3 ps. The detector inputs read about 13 ps less hold in flat
+# timing than here, since flat timing takes their budget from the mean
+# clock arrival over every register of the block, and det_out_ready kept
+# 5.9 ps in flat timing with the 6 ps margin of the base layout (R22
+# run 4), so every class keeps 12 ps at least. The slices' E responses
+# keep the recovered layout's 15 ps.
+set hold_margin        12
 set hold_margin_shift  12
 set hold_class_margins {
   {u_slice_*/conv_e_rsp_*} 15
-  {dec_wr_valid[*] dec_wr_vec[*] dec_wr_addr[*] dec_wr_coef[*] dec_rd_valid[*] dec_rd_addr[*] dec_rd_coef[*]} 12
-  {det_in_*} 12
 }
 
 # Chains are taken again leaf clock net by leaf clock net once the tree
 # stands, as in the recovered layout
 set scan_reorder 1
 
-# Delay cells ahead of the reset synchronizer beyond the base tree's, set
-# from this layout's own tree. Its hold from core_rst_n in shift mode is
-# timed flat against the reference register of the whole block.
-set grade110_reset_delays 2
+# Delay cells ahead of the reset synchronizer beyond the base tree's three.
+# The grade's tree clocks the synchronizer 47 ps after the flat reference
+# register, and with two more cells flat timing of shift mode read 50.1 ps
+# of hold from core_rst_n at the fast corner, of which each cell gives
+# about 11.5 ps (R22 run 4). The base tree's cells leave about 27 ps, more
+# than the top's 12 ps margin, so the grade adds none.
+set grade110_reset_delays 0
 
 proc grade110_after_tree {} {
   global reset_delay_cell grade110_reset_delays

@@ -3,11 +3,13 @@
 # Crossbar settings of the 1.10 GHz grade
 # ------------------------------------------------------------------------------
 
-# Hold margins by class, first set from the recovered layout's losses (R20):
-# decoder inputs 13.7 ps, every other class under 10 ps
+# Hold margins by class, each at least the largest loss that the class
+# showed from the last global route to sign-off's extraction in this grade
+# (R22 run 4), in either mode: decoder inputs 17.1 ps, scan hops 9.6 ps,
+# output ports 5.2 ps, register to register 4.8 ps, other inputs 1.7 ps
 set hold_margin_shift  10
 set hold_class_margins {
-  {dec_wr_valid[*] dec_wr_vec[*] dec_wr_addr[*] dec_wr_coef[*] dec_rd_valid[*] dec_rd_addr[*] dec_rd_coef[*]} 17
+  {dec_wr_valid[*] dec_wr_vec[*] dec_wr_addr[*] dec_wr_coef[*] dec_rd_valid[*] dec_rd_addr[*] dec_rd_coef[*]} 18
 }
 
 # Chains are taken again leaf clock net by leaf clock net once the tree
