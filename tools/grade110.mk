@@ -301,3 +301,23 @@ $(LEVELS:%=g-reference.%): g-reference.%: FORCE
 	  $(LAYOUT) -threads $(layout_threads) -no_splash -exit scripts/port_reference.tcl > $(G_CHECK_DIR)/reference/$*.log 2>&1 \
 	  || { echo "FAIL port reference: $* stopped, see $(G_CHECK_DIR)/reference/$*.log"; exit 1; }
 	@python3 scripts/port_reference.py $* $(G_CHECK_DIR)/reference/$*.txt build/signoff/$*_$(G)/timing/func/SS/sta.tsv
+
+# The batch queue's clock-gate enables on the crossbar's placed and clocked
+# databases, or on GATE_DBS
+GATE_DBS ?= $(call g_dir,nbms_xbar)/3_place.odb $(call g_dir,nbms_xbar)/4_cts.odb
+.PHONY: g-gates
+g-gates: FORCE
+	@mkdir -p $(G_CHECK_DIR)/gates
+	@for db in $(GATE_DBS); do \
+	   name=$$(echo $$db | tr '/' '_'); \
+	   $(call g_env,nbms_xbar,$(G_SDC_nbms_xbar)) GATE_DB=$$db GATE_OUT=$(G_CHECK_DIR)/gates/$$name.txt \
+	     $(LAYOUT) -threads $(layout_threads) -no_splash -exit scripts/gate_enables.tcl > $(G_CHECK_DIR)/gates/$$name.log 2>&1 \
+	   || { echo "FAIL gate enables: $$db, see $(G_CHECK_DIR)/gates/$$name.log"; exit 1; }; \
+	   python3 scripts/gate_enables.py $$db $(G_CHECK_DIR)/gates/$$name.txt || exit 1; \
+	 done
+
+# Flat hold from core_rst_n, which sets the top's reset delay cells
+.PHONY: g-reset-hold
+g-reset-hold: FORCE
+	$(call timing_sessions,scripts/reset_hold.tcl,shift_fast,$(G_CHECK_DIR)/reset,CHECK_STAGE=$(G_STAGE))
+	@grep -h '^reset hold:' $(G_CHECK_DIR)/reset/shift_fast/session.log || { echo "FAIL reset hold: no result"; exit 1; }
