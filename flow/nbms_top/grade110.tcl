@@ -7,16 +7,21 @@
 # showed from the last global route to sign-off's extraction in this grade
 # (R22 run 4), in either mode: register to register 11.8 ps (the
 # converter's D vectors), scan hops 11.0 ps, decoder inputs 7.8 ps, other
-# ports 2.3 ps. The detector inputs read about 13 ps less hold in flat
-# timing than here, since flat timing takes their budget from the mean
-# clock arrival over every register of the block, and det_out_ready kept
-# 5.9 ps in flat timing with the 6 ps margin of the base layout (R22
-# run 4), so every class keeps 12 ps at least. The slices' E responses
-# keep the recovered layout's 15 ps.
+# ports 2.3 ps.
+#
+# Flat timing takes the core clock's port budgets from the mean clock
+# arrival over every register of the block, about 12 ps before the mean
+# over the top's own registers, so the top's core-clock inputs read about
+# 12 ps less hold there than here. With 12 ps here det_in_valid kept 1.7 ps
+# and scan_in[22] 0.2 ps in flat timing (R22 run 5), so the detector inputs
+# and the scan hops, whose pass also takes the scan inputs, keep 20 ps. The
+# slices' E responses kept 5.0 ps in flat timing with 15 ps here and keep
+# 18 ps.
 set hold_margin        12
-set hold_margin_shift  12
+set hold_margin_shift  20
 set hold_class_margins {
-  {u_slice_*/conv_e_rsp_*} 15
+  {u_slice_*/conv_e_rsp_*} 18
+  {det_in_* det_out_ready} 20
 }
 
 # Chains are taken again leaf clock net by leaf clock net once the tree
