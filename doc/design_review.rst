@@ -275,11 +275,11 @@ exactly one gate of its own entry, with the RTL's enable and ``scan_en``.
 |         | pin. The released pairs |          | decoder pins at the     |                         |
 |         | of top and crossbar add |          | top, as the lanes are.  |                         |
 |         | up to 61.4 ps (1.10 GHz |          | The grade's own pair    |                         |
-|         | ECO) and 70.9 ps        |          | adds 56.1 ps on its     |                         |
-|         | (recovered) on their    |          | worst decoder input,    |                         |
-|         | worst decoder inputs,   |          | and its top passes with |                         |
-|         | so a crossbar closed to |          | the crossbar's views.   |                         |
-|         | 0 ps on such an input   |          |                         |                         |
+|         | ECO) and 70.9 ps        |          | adds 54.3 ps on the     |                         |
+|         | (recovered) on their    |          | crossbar's worst        |                         |
+|         | worst decoder inputs,   |          | decoder input, and its  |                         |
+|         | so a crossbar closed to |          | top passes with the     |                         |
+|         | 0 ps on such an input   |          | crossbar's views.       |                         |
 |         | would leave those tops  |          |                         |                         |
 |         | up to 11.8 ps short.    |          |                         |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+

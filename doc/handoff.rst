@@ -19,8 +19,11 @@ sequencer and AHB-Lite register block. The base revision is closed at 1.02 GHz. 
 ``eco`` at 1.06 GHz and ``eco110`` at 1.10 GHz are scripted timing ECOs on the routed databases of
 the base revision, with the same RTL, outline and pins. The ``recovered`` revision is a second
 1.02 GHz layout of the same netlist, built from the base placement with its own clock trees, scan
-order and hold repair (plan section 12.3). Every level of the four revisions is handed off as the
-views below.
+order and hold repair (plan section 12.3). The ``grade110`` revision is a layout of the same
+frozen RTL and netlist at 1.10 GHz for a later tapeout, placed, clocked and routed at 909.09 ps from
+the base floorplan with its own partition budgets (plan sections 11.5 and 12.4). It is not an ECO:
+``eco110`` stays the 1.10 GHz ECO revision of record. Every level of the five revisions is handed
+off as the views below.
 
 -------
 2 Views
@@ -47,6 +50,9 @@ eco110     ``nbms_top``    ``build/views/eco110/nbms_top``       ``build/nbms_to
 recovered  ``nbms_slice``  ``build/views/recovered/nbms_slice``  ``build/nbms_slice/recovered``  980.39 ps
 recovered  ``nbms_xbar``   ``build/views/recovered/nbms_xbar``   ``build/nbms_xbar/recovered``   980.39 ps
 recovered  ``nbms_top``    ``build/views/recovered/nbms_top``    ``build/nbms_top/recovered``    980.39 ps
+grade110   ``nbms_slice``  ``build/views/grade110/nbms_slice``   ``build/nbms_slice/grade110``   909.09 ps
+grade110   ``nbms_xbar``   ``build/views/grade110/nbms_xbar``    ``build/nbms_xbar/grade110``    909.09 ps
+grade110   ``nbms_top``    ``build/views/grade110/nbms_top``     ``build/nbms_top/grade110``     909.09 ps
 =========  ==============  ====================================  ==============================  =========
 
 2.2 Files
@@ -118,7 +124,11 @@ sign-off does. The numbers that differ between the revisions are listed in the t
 document, section 1. The shift mode does not depend on the revision. The recovered revision's
 files open with ``set ::revision base``, and its crossbar's functional SDC is the recovered
 layout's own, whose decoder inputs keep a minimum input delay of -14 ps in place of -20 ps (plan
-section 5.2).
+section 5.2). The ``grade110`` revision's functional SDC files are its own
+(``constraints/grade110``): the core clock at 909.09 ps, partition budgets of 500.0 ps before an
+input and 681.8 ps after an output, 468.1 ps at the crossbar's decoder pins and the top's budgets of
+the 1.10 GHz revision. They name no revision, so the ``set ::revision grade110`` line that opens
+them selects nothing.
 
 The SDC sources no project file. It sources ``/opt/signoff/sdc.tcl`` by its absolute path for
 ``at_mean_arrival``, by which the port budgets count from the registers' mean clock arrival. The
@@ -189,13 +199,21 @@ reads the recovered partitions' views. Its configurations ``signoff/LEVEL_recove
 its DEF and GDS at 980.39 ps with the base revision's limits and goals, and the crossbar's read its
 own functional SDC.
 
+The ``grade110`` revision is not an ECO either. ``tools/grade110.mk`` copies the base floorplan of
+each level and builds placement, clock tree, chain order, hold repair by class, routing and fill of
+its own (``flow/grade110``, with each level's margins in ``flow/LEVEL/grade110.tcl``), and the top
+reads the grade's partition views. Its configurations ``signoff/LEVEL_grade110.toml`` read its DEF
+and GDS with the design description at 909.09 ps, its own functional SDC and budgets, and no
+``[frozen]`` table.
+
 ----------------------------
 4 Rebuilding and run times
 ----------------------------
 
-The four revisions are rebuilt from a clean checkout by make, and each target first builds what
-it needs, from synthesis on. The ECO revisions start from the base revision's routed databases and
-the recovered revision from its placed ones, so they cannot be built alone. The targets are listed below.
+The five revisions are rebuilt from a clean checkout by make, and each target first builds what
+it needs, from synthesis on. The ECO revisions start from the base revision's routed databases, the
+recovered revision from its placed ones and the ``grade110`` revision from its floorplans, so they
+cannot be built alone. The targets are listed below.
 
 ==============================  ==========  ====================================================
 Command                         Revision    Result
@@ -206,12 +224,16 @@ Command                         Revision    Result
                                 eco110
 ``make LEVEL.eco-views``        eco         the level's LEF and slow, typical and fast Liberty
 ``make LEVEL.eco110-views``     eco110      the same for the 1.10 GHz revision
-``make views``                  all four    every target above that is out of date, then the
+``make views``                  all five    every target above that is out of date, then the
                                             views of section 2 and their check
 ``make recovered``              recovered   every level's recovered database, GDS and picture
 ``make LEVEL.recovered-views``  recovered   the level's LEF and slow, typical and fast Liberty
-``make signoff``                all four    sign-off of every base, ECO and recovered
+``make grade110``               grade110    every level's database, GDS and picture of the grade
+``make LEVEL.grade110-views``   grade110    the level's LEF and slow, typical and fast Liberty
+``make signoff``                all five    sign-off of every base, ECO, recovered and grade
                                             configuration and the project's own checks
+``make release``                all five    every configuration at the release bars, revision
+                                            by revision
 ==============================  ==========  ====================================================
 
 A stage reruns only when the content of its inputs changes. The GDS merge reruns when a DEF or
@@ -279,7 +301,10 @@ Item                             Reason
                                  gates, after four rounds (R14). The gates hang at the root of the
                                  frozen tree and every cell of the path is SLVT at its fastest
                                  size. Flat timing of the whole design meets 909.09 ps, so the miss
-                                 is against the crossbar's frozen 500 ps decoder budget.
+                                 is against the crossbar's frozen 500 ps decoder budget. The
+                                 ``grade110`` revision, a new layout with those gates moved down
+                                 their branches and the decoder pins at 468.1 ps, meets 909.09 ps
+                                 at every level (R22).
 ECO sign-off, ``frozen``         The three 1.06 GHz configurations and the top's 1.10 GHz one stop
                                  in their frozen check because the ECO DEF equals the base DEF,
                                  which the check will not compare with itself. The rows stand in

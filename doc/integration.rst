@@ -13,9 +13,12 @@ Sylph-NBMS integration notes
 -------
 
 Sylph-NBMS is delivered as the hardened block ``nbms_top``. It holds four hardened ``nbms_slice``
-partitions, one hardened ``nbms_xbar`` partition and the top logic, and it ships in three
-revisions with the same RTL, outline and pins, for 1.02 GHz, 1.06 GHz and 1.10 GHz. The 1.10 GHz
-speed grade is not signed off, as the hand-off datasheet, section 6, states. Its behaviour at the ports
+partitions, one hardened ``nbms_xbar`` partition and the top logic, and it ships in five
+revisions with the same RTL, outline and pins: the 1.02 GHz base and its recovered layout, the
+1.06 GHz and 1.10 GHz timing ECOs of the base (``eco``, ``eco110``), and the 1.10 GHz grade
+(``grade110``), a layout of the same RTL closed at 1.10 GHz for a later tapeout. The 1.10 GHz ECO is
+not signed off, as the hand-off datasheet, section 6, states, and the 1.10 GHz grade is signed off
+at every level. Both 1.10 GHz revisions keep the 1.10 GHz budgets of section 2. Its behaviour at the ports
 and registers is specified in the Sylph-NBMS interface specification. Its floorplan, clocking and
 budgets are derived in the Sylph-NBMS specification.
 
@@ -284,7 +287,8 @@ SPEF     extracted parasitics at each sign-off corner
 SDC      constraints of modes func and shift
 =======  =========================================================
 
-The ECO scripts and their sign-off configurations ship with the 1.06 GHz and 1.10 GHz revisions. Each Liberty view
+The ECO scripts and their sign-off configurations ship with the 1.06 GHz and 1.10 GHz ECO revisions,
+and the grade's layout scripts and configurations with the 1.10 GHz grade. Each Liberty view
 is written with one corner loaded, from an SDC without ``set_driving_cell``, so its arcs leave out
 the driver of the clock port. The SoC counts its clock driver itself.
 

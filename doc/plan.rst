@@ -667,8 +667,8 @@ The strip's share is what the top adds to a decoder path beyond the crossbar's o
 pin and buffer, the wire to the crossbar's buffer, and the distance between the two levels' reference
 registers. The released pairs of top and crossbar show up to 61.4 ps (1.10 GHz ECO) and 70.9 ps
 (recovered) on their worst decoder inputs, so a crossbar closed to 0 ps on a decoder input could
-leave a top of those layouts up to 11.8 ps short. The grade's own pair adds 56.1 ps on its worst
-decoder input, ``dec_wr_valid[3]`` (crossbar +49.1 ps, top +52.1 ps, R22), so the decoder pins, like
+leave a top of those layouts up to 11.8 ps short. The grade's own pair adds 54.3 ps on its worst
+decoder input, ``dec_wr_coef[0]`` (crossbar +55.0 ps, top +60.4 ps, R22), so the decoder pins, like
 the lanes, are judged at the top, where sign-off times them end to end through the crossbar's views.
 
 The partitions' uniform budgets leave the top wire 302.7 ps of a flat path (909.09 ps less the

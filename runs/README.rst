@@ -139,6 +139,27 @@ R21     nbms_top      recovered release  +53.1      0         +8.0      0       
 R21     all           own checks         +24.1      0         +3.2      n/a       n/a        n/a           all pass
 R21     all           make release       n/a        n/a       n/a       n/a       n/a        n/a           verdicts as
                                                                                                            above
+R22     nbms_xbar     grade, run 1 tree  +21.6      0         +10.0     n/a       n/a        3,384.7       gate enables
+                                                                                                           under 40 ps
+R22     nbms_slice    grade, run 1       +60.2      0         +9.5      0         0          1,335.2       FAIL: power, ir
+                                                                                                           (adder 0.0)
+R22     nbms_xbar     grade, run 2 grt   +34.0      0         +9.7      0         n/a        3,405.1       gate enables
+                                                                                                           under 40 ps
+R22     nbms_xbar     grade, run 3       +49.6      0         +8.6      0         0          3,361.6       FAIL: equiv,
+                                                                                                           rtl, gatesim,
+                                                                                                           power, ir
+R22     nbms_slice    grade, run 4       +60.2      0         +9.5      0         0          1,335.2       SIGNOFF PASS
+R22     nbms_xbar     grade, run 4       +49.6      0         +8.6      0         0          3,361.6       SIGNOFF PASS
+R22     nbms_top      grade, run 4       +57.1      0         +6.8      0         0          1,272.3       SIGNOFF PASS
+R22     all           grade run 4 flat   +59.1      0         +5.9      n/a       n/a        n/a           losses above
+                                                                                                           margins
+R22     nbms_slice    grade, run 5       +50.0      0         +10.1     0         0          1,344.2       SIGNOFF PASS
+R22     nbms_xbar     grade, run 5       +55.0      0         +8.1      0         0          3,362.4       SIGNOFF PASS
+R22     nbms_top      grade, run 5       +54.3      0         +11.4     0         0          1,278.7       SIGNOFF PASS
+R22     all           grade run 5 flat   +58.9      0         +0.2      n/a       n/a        n/a           flat hold under
+                                                                                                           +3.2 ps
+R22     nbms_top      grade, run 6       +59.8      0         +12.4     0         n/a        n/a           slack passes
+R22     all           grade run 6 checks +63.0      0         +8.1      n/a       n/a        n/a           all pass
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

@@ -13,7 +13,10 @@ The block is built on ASAP7 at 1.02 GHz as three sign-off levels: four bank slic
 with the detector converter, sweep sequencer and AHB-Lite register block. The 1.06 GHz revision
 and the 1.10 GHz speed grade are timing ECOs on the routed databases (`eco/README.rst`). The
 recovered revision is a second 1.02 GHz layout of the same netlist with fewer hold buffers and
-less power (`doc/plan.rst`, section 12.3).
+less power (`doc/plan.rst`, section 12.3). The 1.10 GHz grade (`grade110`) is a new layout of the
+same frozen RTL and netlist, closed at 909.09 ps from placement on for a later tapeout
+(`doc/plan.rst`, section 12.4); it is not an ECO, and `eco110` stays the 1.10 GHz ECO revision of
+record.
 
 ## Release 2.0
 
@@ -161,6 +164,39 @@ each level.
 
 ![Top level, routed: two rows of partitions around the spine, the notch at the northeast](runs/img/nbms_top.png)
 
+## 1.10 GHz grade
+
+The grade lays out the frozen netlist again at 909.09 ps from the base floorplan, so outlines,
+partition pins and their order, macro places, power grid, bumps, clocks, uncertainty, OCV and the
+top's budgets of the 1.10 GHz revision stay, and the partitions drop into the same top floorplan.
+Its partition budgets are derived again at 909.09 ps from the measured needs of the released
+layouts: 500.0 ps outside an input, 681.8 ps outside an output and 468.1 ps at the crossbar's decoder
+pins (`doc/plan.rst`, section 11.5). The batch queue's clock gates, whose enables kept 22.2 ps
+against the flow's 40 ps margin at the root of the tree, move two buffers down their branches and
+keep 46.0 ps. The chains are taken by leaf clock net after the tree, hold is repaired by class with
+each margin at least the loss measured on the grade itself, and shift mode is timed after the tree
+and after global routing. Six layout runs, failed ones included, are in R22 (commit 1cb170e); its
+figures come from the checkout's build, with the slice and crossbar of run 5 and the top of run 6.
+
+| Figure | `eco110` (R21) | `grade110` (R22) | Bar |
+|---|---|---|---|
+| Sign-off at 909.09 ps, every level | slice PASS; crossbar -2.5 ps; top not signed off | SIGNOFF PASS at every level | PASS at every level |
+| Flat timing, every mode and corner | +24.1 ps setup, +3.9 ps hold | +63.0 ps setup, +8.1 ps hold | setup at least 0, hold at least +3.2 ps, +6 ps aimed at |
+| Static drop, slice / crossbar / top | 0.33% / 0.21% / 1.86% | 0.36% / 0.26% / 1.81% | 1.0% / 1.0% / 2.0% |
+| SLVT share, slice / crossbar / top | 3.0% / 9.5% / 9.0% | 10.1% / 12.1% / 13.3% | at most 35% |
+| Hold buffers across the block (slice x4) | 12,043 (R15) | 6,310 | at most 8,000 |
+| Scan hop buffers across the block | 4,810 (R15) | 305 | at most 1,000 |
+| Scan | 24 chains, shift passes | the same 24 chains, longest 1,060 flops (core) and 93 (fabric), shift passes | the same |
+| Setup / hold, slice | +7.5 / +7.3 ps | +50.0 / +10.1 ps | at least 0 |
+| Setup / hold, crossbar | -2.5 / +5.5 ps | +55.0 / +8.1 ps | at least 0 |
+| Setup / hold, top | +27.1 / +8.2 ps | +59.8 / +12.4 ps | at least 0 |
+| Power, slice / crossbar | 22.93 / 6.57 mW | 22.32 / 7.13 mW (slice 22.92 mW at `eco110`'s SRAM adders) | reported |
+
+The grade's SRAMs take 3.095 mW each at least at 909.09 ps, 95 uW above the 3.0 mW floor, so its
+configurations add only 0.001 mW an SRAM, the least that sign-off accepts. The top's power and the
+grade's release verdicts are those of its release run.
+
+
 ## Targets and results
 
 The figures below come from the runs named in the table: R21 is release 2.0's run at bb52d86, whose layouts and figures of the released revisions equal those of R18 (release 1.2), R16 (release 1.1) and, for the base and 1.06 GHz revisions, R12; R13 and R14 are the 1.10 GHz rounds, and R20 the recovered layout's runs.
@@ -202,16 +238,18 @@ and which tool runs each step.
 | `make ci` | The test command: bench, design and lock checks with mutants, the slice through placement, its equivalence proof, early sign-off of every level and the floorplan and scan targets |
 | `make synth` | Synthesis of every level |
 | `make LEVEL.place`, `LEVEL.final` | Layout stages of one level (`nbms_slice`, `nbms_xbar`, `nbms_top`) |
-| `make signoff` | Every level from a clean checkout to GDS, ECOs and the recovered layout included, then `signoff run` on each level and on each ECO and recovered configuration, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | After `make signoff`: `signoff run --release` on all twelve configurations, each in its own folder under `build/release`, revision by revision with each revision's partitions right before its top; lists every verdict and fails unless all pass |
+| `make signoff` | Every level from a clean checkout to GDS, ECOs, the recovered layout and the grade included, then `signoff run` on each level and on each ECO, recovered and grade configuration, and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | After `make signoff`: `signoff run --release` on all fifteen configurations, each in its own folder under `build/release`, revision by revision with each revision's partitions right before its top; lists every verdict and fails unless all pass |
 | `make recovered` | The recovered layout of every level, from the base placement (`make LEVEL.recovered` for one) |
+| `make grade110` | The 1.10 GHz grade of every level, from the base floorplan (`make LEVEL.grade110` for one) |
+| `make g-checks`, `g-hold-census`, `g-loss.LEVEL`, `g-allowance`, `g-reset-hold`, `g-reference.LEVEL`, `g-gates`, `g-port-needs` | The grade's own checks, hold buffers by cause, hold lost by class, the decoder allowance, flat hold from the core reset, the port reference against sign-off's, the queue's gate enables and the port needs behind its budgets |
 | `make eco` | The 1.06 GHz and 1.10 GHz ECO stages of every level on its routed database (`make eco110` for the second alone) |
-| `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change counts, ECO flat timing and macro places, and the same for the recovered layout where they apply |
+| `make checks` | The own checks: scan shift, four-state reset, flat timing, port clocks, utilization, channels, SLVT share, SRAM power, ECO change counts, ECO flat timing and macro places, and the same for the recovered layout and the grade where they apply |
 | `make rec-hold-census`, `rec-loss`, `rec-allowance`, `rec-diagnosis` | The recovered layout's hold buffers by cause, hold lost by class from global route to sign-off, the crossbar's decoder inputs in flat and own timing, and the base layout's hold classes before repair |
 | `make hold-census` | Hold buffers of every routed level, counted by cause |
 | `make bumps` | The top's bump table for sign-off, from its routed grid |
 | `make model` | The two protocol models (outside CI) |
-| `make views` | Hand-off views of the four revisions (`base`, `eco`, `eco110`, `recovered`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
+| `make views` | Hand-off views of the five revisions (`base`, `eco`, `eco110`, `recovered`, `grade110`) and every level, in `build/views/REVISION/LEVEL`. Each folder holds the GDS, LEF and netlist, Liberty and SPEF at the slow, typical and fast corners (one extraction for all three SPEF files), and the func and shift SDC of its revision. A check of the files ends the run |
 
 Only `SIGNOFF PASS` from `signoff run` at every level, with the own checks passing, is sign-off.
 Open items stand in `signoff/pending` with their figures.
@@ -221,7 +259,7 @@ Open items stand in `signoff/pending` with their figures.
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and the derivation of sizes and margins
 - `doc/interface.rst`: ports, registers and behaviour, precise enough to verify from
 - `doc/integration.rst`: integration notes
-- `doc/handoff.rst`: the hand-off views of the four revisions, what they rest on and what is open
+- `doc/handoff.rst`: the hand-off views of the five revisions, what they rest on and what is open
 - `doc/design_review.rst`: the design review and the test or run that covers each finding
 - `doc/protocol_model.rst`: the protocol models
 - `doc/verification.rst`: testbenches, coverage and mutants
