@@ -16,7 +16,10 @@ Sylph-NBMS has two faster revisions of its routed 1.02 GHz databases, both made 
 the frozen ``nbms_slice``, ``nbms_xbar`` and ``nbms_top``: ``eco`` at 1.06 GHz and ``eco110`` at
 1.10 GHz. The RTL, the testbenches and the scripts of the frozen design stay as they are, so that
 make rebuilds the 1.02 GHz databases unchanged, and each ECO is a scripted stage on those
-databases. Neither needs an RTL or test change, so this folder holds no patch.
+databases. Neither needs an RTL or test change, so this folder holds no patch. The 1.10 GHz grade
+(``grade110``, plan section 12.4) is not an ECO: it is a new layout of the same frozen netlist from
+the base floorplan on, with constraints of its own, and ``eco110`` stays the 1.10 GHz ECO revision of
+record.
 
 The functional constraints of every level read the Tcl variable ``revision``, which is ``base``
 when unset. The numbers that differ between the revisions are listed below. The fabric clock

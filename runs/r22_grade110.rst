@@ -220,6 +220,22 @@ ports, taken again by leaf clock net; ``make g-scan-chains`` shifts through ever
 level (slice 492 to 493 flops a chain, crossbar 1,059 to 1,060, top chains 93 to 1,060 across the
 three netlists).
 
+The stages time shift mode alone at the fast corner after the tree and after global routing. The
+worst end of each level in the final runs:
+
+.. code-block:: text
+
+   shift: nbms_slice 4_cts hold    10.0 ps  shift hop                    e_addr_q[25]$_DFF_P_/SI
+   shift: nbms_slice 5_1_grt hold    10.2 ps  shift hop                    g_lanes.g_lane[0].u_lane.result_q[10]$_DFF_P_/SI
+   shift: nbms_xbar 4_cts hold     9.5 ps  input ctl_decode             u_queue.ready$_SDFF_PP0_/D
+   shift: nbms_xbar 5_1_grt hold     8.1 ps  input lane_rsp_vec           g_lane[5].u_lane.return_vec[11]$_DFF_P_/D
+   shift: nbms_top 4_cts hold     9.4 ps  input ahb_haddr              u_regs.dp_reg_q[2]$_SDFFE_PP0P_/D
+   shift: nbms_top 5_1_grt hold    10.6 ps  input ahb_hwrite             u_regs.hreadyout_q$_SDFF_PP1_/D
+
+The new scripts were each seen to fail on a table cut short (``FAIL shift timing: ... no closing
+line, the session may have stopped``, ``FAIL port reference: ...``, ``FAIL gate enables: ... is cut
+short``, ``FAIL port needs: ... is cut short``, each with exit 1).
+
 9 Bars
 ======
 
