@@ -53,6 +53,24 @@ nbms_slice_eco110,setup_slack_ns,0.007523
 nbms_slice_eco110,synth_cells,7033
 nbms_slice_eco110,timed_endpoints,11283
 nbms_slice_eco110,wire_length_um,81667.8
+nbms_slice_grade110,bench_detector_in_cycles,4096
+nbms_slice_grade110,bench_detector_out_cycles,4096
+nbms_slice_grade110,bench_edge_read_cycles,3072
+nbms_slice_grade110,bench_edge_write_cycles,3072
+nbms_slice_grade110,bench_merge_visible_cycles,6
+nbms_slice_grade110,bench_read_latency_cycles,9
+nbms_slice_grade110,cell_area_um2,1344.23
+nbms_slice_grade110,core_area_um2,8267.68
+nbms_slice_grade110,die_area_um2,8465.26
+nbms_slice_grade110,excepted_endpoints,0
+nbms_slice_grade110,exceptions,2
+nbms_slice_grade110,hold_slack_ns,0.010101
+nbms_slice_grade110,period_ns,0.90909
+nbms_slice_grade110,power_mw,22.3195
+nbms_slice_grade110,setup_slack_ns,0.049998
+nbms_slice_grade110,synth_cells,7033
+nbms_slice_grade110,timed_endpoints,11283
+nbms_slice_grade110,wire_length_um,82074.9
 nbms_slice_recovered,bench_detector_in_cycles,4096
 nbms_slice_recovered,bench_detector_out_cycles,4096
 nbms_slice_recovered,bench_edge_read_cycles,3072
@@ -128,6 +146,25 @@ nbms_top_eco110,setup_slack_ns,0.027064
 nbms_top_eco110,synth_cells,3806
 nbms_top_eco110,timed_endpoints,10138
 nbms_top_eco110,wire_length_um,160043
+nbms_top_grade110,bench_detector_in_cycles,4096
+nbms_top_grade110,bench_detector_out_cycles,4096
+nbms_top_grade110,bench_edge_read_cycles,3072
+nbms_top_grade110,bench_edge_write_cycles,3072
+nbms_top_grade110,bench_merge_visible_cycles,6
+nbms_top_grade110,bench_read_latency_cycles,9
+nbms_top_grade110,cell_area_um2,1283.74
+nbms_top_grade110,core_area_um2,59445.8
+nbms_top_grade110,die_area_um2,59500.4
+nbms_top_grade110,excepted_endpoints,3072
+nbms_top_grade110,exceptions,14
+nbms_top_grade110,hold_slack_ns,0.012418
+nbms_top_grade110,max_delays_ns,10.9091
+nbms_top_grade110,period_ns,0.90909
+nbms_top_grade110,power_mw,99.7776
+nbms_top_grade110,setup_slack_ns,0.059827
+nbms_top_grade110,synth_cells,3806
+nbms_top_grade110,timed_endpoints,10138
+nbms_top_grade110,wire_length_um,160739
 nbms_top_recovered,bench_detector_in_cycles,4096
 nbms_top_recovered,bench_detector_out_cycles,4096
 nbms_top_recovered,bench_edge_read_cycles,3072
@@ -201,6 +238,24 @@ nbms_xbar_eco110,setup_slack_ns,-0.00251
 nbms_xbar_eco110,synth_cells,16063
 nbms_xbar_eco110,timed_endpoints,22487
 nbms_xbar_eco110,wire_length_um,131195
+nbms_xbar_grade110,bench_detector_in_cycles,4096
+nbms_xbar_grade110,bench_detector_out_cycles,4096
+nbms_xbar_grade110,bench_edge_read_cycles,3072
+nbms_xbar_grade110,bench_edge_write_cycles,3072
+nbms_xbar_grade110,bench_merge_visible_cycles,6
+nbms_xbar_grade110,bench_read_latency_cycles,9
+nbms_xbar_grade110,cell_area_um2,3362.43
+nbms_xbar_grade110,core_area_um2,6679.97
+nbms_xbar_grade110,die_area_um2,6858.43
+nbms_xbar_grade110,excepted_endpoints,0
+nbms_xbar_grade110,exceptions,2
+nbms_xbar_grade110,hold_slack_ns,0.008134
+nbms_xbar_grade110,period_ns,0.90909
+nbms_xbar_grade110,power_mw,7.12649
+nbms_xbar_grade110,setup_slack_ns,0.055035
+nbms_xbar_grade110,synth_cells,16063
+nbms_xbar_grade110,timed_endpoints,22721
+nbms_xbar_grade110,wire_length_um,141119
 nbms_xbar_recovered,bench_detector_in_cycles,4096
 nbms_xbar_recovered,bench_detector_out_cycles,4096
 nbms_xbar_recovered,bench_edge_read_cycles,3072
