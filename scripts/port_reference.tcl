@@ -6,7 +6,7 @@
 # One layout session on a routed database, opened as the final stage opens
 # it (slow and fast corners, constraints read behind the tree before any
 # parasitics). It prints the reference register that the constraints took
-# then, the one that the same helper takes once the extraction is read, the
+# then, the one that the same procedure takes once the extraction is read, the
 # clock arrival of each at the slow corner, and the worst setup slack of
 # each port group at the slow corner with the constraints as read.
 
