@@ -152,6 +152,42 @@ SRAM adders (0.122 and 0.091 mW) the grade's slice takes 22.92 mW (R22), and the
 same count, against the ECO's 101.78 mW: the grade's top logic takes 3.37 mW against 3.48 mW, and its
 crossbar 0.55 mW more, with 82 clock gates and more SLVT cells.
 
+``scripts/slack_classes.py`` gives the worst slack of each class of path in the two revisions'
+sign-off runs of this build, setup at the slow corner and hold at the fast one, in the functional
+mode. A sign-off table keeps one path for each endpoint, its worst start, so a class whose paths end
+where a worse class starts reads better than it is (the slices' SRAM outputs at 1.10 GHz ECO).
+
+==============  =====  ======================  ==========  ============
+Level           Check  Class                   ``eco110``  ``grade110``
+==============  =====  ======================  ==========  ============
+``nbms_slice``  setup  input port              +7.5        +50.0
+``nbms_slice``  setup  macro or partition pin  +522.7      +143.1
+``nbms_slice``  setup  output port             +23.7       +82.8
+``nbms_slice``  setup  register to register    +24.1       +130.3
+``nbms_slice``  hold   input port              +17.5       +14.4
+``nbms_slice``  hold   macro or partition pin  n/a         +147.0
+``nbms_slice``  hold   output port             +32.1       +35.5
+``nbms_slice``  hold   register to register    +7.3        +10.1
+``nbms_xbar``   setup  input port              -2.5        +55.0
+``nbms_xbar``   setup  output port             +11.0       +64.5
+``nbms_xbar``   setup  register to register    +35.9       +90.4
+``nbms_xbar``   hold   input port              +5.8        +10.6
+``nbms_xbar``   hold   output port             +39.0       +40.1
+``nbms_xbar``   hold   register to register    +5.6        +8.1
+``nbms_top``    setup  input port              +27.1       +59.8
+``nbms_top``    setup  macro or partition pin  +92.9       +151.5
+``nbms_top``    setup  output port             +77.9       +124.0
+``nbms_top``    setup  register to register    +37.4       +87.2
+``nbms_top``    hold   input port              +8.2        +12.4
+``nbms_top``    hold   macro or partition pin  +55.6       +30.1
+``nbms_top``    hold   output port             +47.9       +48.1
+``nbms_top``    hold   register to register    +9.9        +12.4
+==============  =====  ======================  ==========  ============
+
+Utilization in the frozen outline is 50.7% in the slice (52.8% at the 1.10 GHz ECO), 50.3% in the
+crossbar (51.8%) and 11.9% at the top (13.1%), and the SLVT share 10.1%, 12.1% and 13.3% (3.0%,
+9.5% and 9.0%). The hold census by class is R22's, section 8, on the same files.
+
 5 Views
 =======
 
