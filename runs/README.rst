@@ -162,10 +162,12 @@ R22     nbms_top      grade, run 6       +59.8      0         +12.4     0       
 R22     all           grade run 6 checks +63.0      0         +8.1      n/a       n/a        n/a           all pass
 R23     all           make signoff       n/a        n/a       n/a       n/a       n/a        n/a           fifteen runs,
                                                                                                            checks pass
-R23     nbms_slice    grade release      +50.0      0         +10.1     0         0          1,344.2       release running
-R23     nbms_xbar     grade release      +55.0      0         +8.1      0         0          3,362.4       release running
-R23     nbms_top      grade release      +59.8      0         +12.4     0         0          1,283.7       release running
+R23     nbms_slice    grade release      +50.0      0         +10.1     0         0          1,344.2       SIGNOFF PASS
+R23     nbms_xbar     grade release      +55.0      0         +8.1      0         0          3,362.4       SIGNOFF PASS
+R23     nbms_top      grade release      +59.8      0         +12.4     0         0          1,283.7       SIGNOFF PASS
 R23     all           grade checks       +63.0      0         +8.1      n/a       n/a        n/a           all pass
+R23     all           make release       n/a        n/a       n/a       n/a       n/a        n/a           ten PASS, five
+                                                                                                           FAIL at pending
 ======  ============  =================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

@@ -24,9 +24,10 @@ Step                                                  Time           Result
 ``make signoff`` needs                                               to GDS and views
 ``make signoff SIGNOFF_FLAGS=--record``               113 min 58 s   fifteen configurations and the own
                                                                      checks run, all own checks passing
-``make release``                                      running        had not ended when this record was
-                                                                     written
-``make views``                                        not yet run    not yet run
+``make release``                                      80 min 53 s    ten SIGNOFF PASS, five FAIL at
+                                                                     their pending rows (section 3)
+``make views``                                        0 min 37 s     165 files in 15 sets, check
+                                                                     passed
 ====================================================  =============  ====================================
 
 ``make signoff`` renewed ``runs/signoff.csv`` with 55 rows for the grade's three configurations and
@@ -122,7 +123,27 @@ its top:
 
 .. code-block:: text
 
-   (not ended when this record was written)
+   release: SIGNOFF PASS nbms_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: SIGNOFF FAIL nbms_slice_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_xbar_eco (not signed off): 28 passed; failed: frozen; not applicable: macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_top_eco (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_eco110: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_xbar_eco110 (not signed off): 27 passed; failed: slack, goals; not applicable: macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_top_eco110 (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_recovered: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar_recovered: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top_recovered: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_grade110: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar_grade110: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top_grade110: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: not every configuration is signed off at the release bars
+
+The grade's three configurations, the base and recovered revisions and the 1.10 GHz slice pass at
+the release bars, where nothing may be open. The five others fail only at their rows of
+``signoff/pending``, so the target exits 2, as it must while any configuration is open. Each top
+read its own revision's partition runs, which ran right before it.
 
 
 
@@ -191,7 +212,16 @@ crossbar (51.8%) and 11.9% at the top (13.1%), and the SLVT share 10.1%, 12.1% a
 5 Views
 =======
 
-``make views`` had not run when this record was written.
+``make views`` wrote the views of the five revisions and checked them:
+
+.. code-block:: text
+
+   SDC func  core_clk 909.09 ps, fabric_clk 4000.00 ps; sources /opt/signoff/sdc.tcl
+   SDC shift core_clk 10000.00 ps, fabric_clk 10000.00 ps; sources /opt/signoff/sdc.tcl
+   PASS views: 15 sets of views, 165 files
+
+The lines above are the grade's top; every set shows the slow clock-to-output above the typical and
+the typical above the fast at every output pin.
 
 6 Not run
 =========

@@ -28,9 +28,9 @@ revision of record. The release is commit 1cb170e. Against release 2.0 (bb52d86)
 constraints, layout scripts, configurations, own checks and documents; no RTL, and no constraint,
 flow script or configuration of the released revisions, changed. Its release run (R23, in
 `runs/r23_release.rst`) took a fresh clone with an empty build folder through the layouts
-(`make -j2`, 5 min 22 s), `make signoff SIGNOFF_FLAGS=--record` (113 min 58 s), `make release` on all fifteen
-configurations and `make views`; `make release` was still running when this section was written, and its verdicts are in R23 as it ends. The figures in this section come from `make signoff` of that run. Every
-routed DEF and GDS of the four released revisions came out byte-identical to R21's, and the
+(`make -j2`, 5 min 22 s), `make signoff SIGNOFF_FLAGS=--record` (113 min 58 s), `make release`
+on all fifteen configurations (80 min 53 s) and `make views` (37 s, 165 files in 15 sets, check
+passed). The figures in this section come from that run. Every routed DEF and GDS of the four released revisions came out byte-identical to R21's, and the
 grade's to those of R22. `make ci` passed on a fresh clone of 1cb170e with an empty HOME, in 5 min
 26 s.
 
@@ -40,15 +40,18 @@ grade's to those of R22. `make ci` passed on a fresh clone of 1cb170e with an em
 | `nbms_xbar` | SIGNOFF PASS | FAIL at the frozen `tool:` row only | FAIL: setup -2.5 ps (slack, goals) | SIGNOFF PASS | SIGNOFF PASS; setup +55.0 ps, hold +8.1 ps |
 | `nbms_top` | SIGNOFF PASS | FAIL at the frozen `tool:` row and at levels | FAIL at the frozen `tool:` row and at levels | SIGNOFF PASS | SIGNOFF PASS; setup +59.8 ps, hold +12.4 ps, drop 1.81% |
 
-The verdicts above are those of `make signoff`, with the pending list. The release run's verdicts, at the bars where nothing may be open, are listed in R23.
+Every verdict above is that of `make release`, at the release bars where nothing may be open: ten
+configurations pass, and the five others fail only at their `signoff/pending` rows, so the target
+exits 2. With the pending list, `make signoff` gave SIGNOFF PASS for the same ten and SIGNOFF OPEN
+for the five. Each top read its own revision's partition runs.
 
 The grade against the 1.10 GHz ECO is tabled in the section "1.10 GHz grade"; the top takes
 99.78 mW as signed off, and 102.19 mW at the 1.10 GHz ECO's SRAM adders, against the ECO's 101.78 mW.
 
 Closed:
 
-- The 1.10 GHz grade is signed off at every level at 909.09 ps: SIGNOFF PASS at the release bars,
-  every own check passing, flat timing +63.0 ps setup and +8.1 ps hold, 6,310 hold buffers and 305
+- The 1.10 GHz grade is signed off at every level at 909.09 ps: SIGNOFF PASS at the release bars
+  (`make release`) and in `make signoff`, every own check passing, flat timing +63.0 ps setup and +8.1 ps hold, 6,310 hold buffers and 305
   on scan hops across the block, drop and SLVT share within their targets (R22, R23).
 - The 1.02 GHz and recovered revisions and the 1.10 GHz slice stay signed off at the release bars,
   with the same DEF and GDS as release 2.0.
