@@ -8,6 +8,39 @@ LEVEL      ?= $(LEVELS)
 MAIN_LEVEL := nbms_slice
 TOP_LEVEL  := nbms_top
 
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# Every revision of the block, a row each: a layout, or a timing ECO on the
+# base's routed database; the revision and stage that it starts from; the
+# folder of its own constraints under constraints/, where a level's file
+# stands in place of the base's; the core clock period in ns, "design" for
+# the one in designs/; and "shift" where the stages wait for a shift-mode
+# hold timing after the tree and after global routing. A revision's layout
+# settings stand in flow/LEVEL/REVISION.tcl.
+#                  revision   kind    start             constraints  period   stages
+REVISION_TABLE :=  base       layout  -                 -            design   -      \
+                   eco        eco     base.6_final      -            0.9434   -      \
+                   eco110     eco     base.6_final      -            0.90909  -      \
+                   recovered  layout  base.3_place      recovered    design   -      \
+                   grade110   layout  base.2_floorplan  grade110     0.90909  shift
+
+define revision_row
+REVISIONS                += $(1)
+REVISION_KIND_$(1)       := $(2)
+REVISION_START_$(1)      := $(3)
+REVISION_SDC_DIR_$(1)    := $(4)
+REVISION_PERIOD_$(1)     := $(5)
+REVISION_SHIFT_$(1)      := $(filter shift,$(6))
+endef
+read_revisions = $(if $(1),$(eval $(call revision_row,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(word 4,$(1)),\
+                   $(word 5,$(1)),$(word 6,$(1))))$(call read_revisions,$(wordlist 7,$(words $(1)),$(1))))
+REVISIONS :=
+$(call read_revisions,$(REVISION_TABLE))
+LAYOUT_REVISIONS := $(foreach revision,$(REVISIONS),$(if $(filter layout,$(REVISION_KIND_$(revision))),$(revision)))
+ECO_REVISIONS    := $(foreach revision,$(REVISIONS),$(if $(filter eco,$(REVISION_KIND_$(revision))),$(revision)))
+
 include tools/flow.mk
 -include tools/layout.mk
 -include tools/eco.mk

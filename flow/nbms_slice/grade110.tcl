@@ -3,6 +3,11 @@
 # Bank slice settings of the 1.10 GHz grade
 # ------------------------------------------------------------------------------
 
+# Hold repair by class, as in the recovered layout, and the port reference
+# printed after the tree
+set hold_repair           class
+set report_port_reference 1
+
 # Hold margins by class, each at least the largest loss that the class
 # showed from the last global route to sign-off's extraction in this grade
 # (R22 run 4), in either mode: register to register 11.8 ps, input ports

@@ -3,6 +3,10 @@
 # Recovered layout settings
 # ------------------------------------------------------------------------------
 
+# Hold repair by class, with the scan hops apart, from the base layout's
+# placement
+set hold_repair class
+
 # Hold margins by class, each at least the largest loss that the class
 # showed from the last global route to sign-off's extraction in the
 # recovered layout (R20): input ports 9.0 ps, output ports 9.4 ps, register

@@ -23,14 +23,9 @@ clock_tree_synthesis \
 # Reset synchronizer
 # ==============================================================================
 
-# The functional constraints take the reset pin's hold off, so repair never
-# sees the hold check that the shift mode makes at the synchronizer's first
-# stage, with the tester's reset edge at the registers' mean clock arrival.
-# On the earlier asynchronous synchronizer the same check missed by 46 ps at
-# the slow corner and 22 ps at the fast one. Three buffers ahead of the stage
-# add about 80 ps and 30 ps, and the pin's one-period bound leaves room.
+# Delay cells ahead of the synchronizer's first stage, reset_delay_count in
+# the level's setup or the revision's settings
 set reset_delay_cell  BUFx2_ASAP7_75t_R
-set reset_delay_count 3
 set reset_pins [get_pins {u_core_rst_sync.stage1_q*/D}]
 if {[llength $reset_pins] != 1} {
   error "clock: found [llength $reset_pins] data pins of the synchronizer's first stage, not 1"

@@ -3,6 +3,11 @@
 # Top-level settings of the 1.10 GHz grade
 # ------------------------------------------------------------------------------
 
+# Hold repair by class, as in the recovered layout, and the port reference
+# printed after the tree
+set hold_repair           class
+set report_port_reference 1
+
 # Hold margins by class, each at least the largest loss that the class
 # showed from the last global route to sign-off's extraction in this grade
 # (R22 run 4), in either mode: register to register 11.8 ps (the
@@ -28,22 +33,10 @@ set hold_class_margins {
 # stands, as in the recovered layout
 set scan_reorder 1
 
-# Delay cells ahead of the reset synchronizer beyond the base tree's three.
-# The grade's tree clocks the synchronizer 47 ps after the flat reference
+# Delay cells ahead of the reset synchronizer: the base tree's three. The
+# grade's tree clocks the synchronizer 47 ps after the flat reference
 # register, and with two more cells flat timing of shift mode read 50.1 ps
 # of hold from core_rst_n at the fast corner, of which each cell gives
 # about 11.5 ps (R22 run 4). The base tree's cells leave about 27 ps, more
 # than the top's 12 ps margin, so the grade adds none.
-set grade110_reset_delays 0
-
-proc grade110_after_tree {} {
-  global reset_delay_cell grade110_reset_delays
-  set pins [get_pins {u_core_rst_sync.stage1_q*/D}]
-  if {[llength $pins] != 1} {
-    error "grade110: found [llength $pins] data pins of the synchronizer's first stage, not 1"
-  }
-  for {set count 0} {$count < $grade110_reset_delays} {incr count} {
-    set_dont_touch [insert_buffer -buffer_cell $reset_delay_cell -load_pins $pins \
-      -buffer_name reset_delay -net_name reset_delay_net]
-  }
-}
+set reset_delay_count 3

@@ -3,6 +3,10 @@
 # Recovered layout settings
 # ------------------------------------------------------------------------------
 
+# Hold repair by class, with the scan hops apart, from the base layout's
+# placement
+set hold_repair class
+
 # Hold margins by class, each at least the largest loss that the class
 # showed in the recovered layout (R20): from the last global route to
 # sign-off's extraction, ports 2.1 ps, register to register 4.8 ps, scan
@@ -29,21 +33,17 @@ set hold_class_margins {
 # branches that they cross)
 set scan_reorder 1
 
+# The chain walk goes on through a repair buffer that the chain's end
+# shares with logic, as this layout was built. Chain 22's scan output and
+# three gates share one such buffer behind u_seq.u_cmd_sync.stage2_q[16],
+# which stays the chain's last flop, so no logic moves; the walk that stops
+# at the shared net would take the port off that buffer and change the
+# repair that follows.
+set chain_walk_stops_at_shared 0
+
 # Two more delay cells ahead of the reset synchronizer than the base tree
 # puts there. The recovered tree clocks the synchronizer 48 ps after the
 # flat reference register, and flat timing in shift mode read -2.3 ps of
 # hold from core_rst_n with three cells and 3.7 ps with four (R20). The
 # flow never times this path in shift mode.
-set recovered_reset_delays 2
-
-proc recovered_after_tree {} {
-  global reset_delay_cell recovered_reset_delays
-  set pins [get_pins {u_core_rst_sync.stage1_q*/D}]
-  if {[llength $pins] != 1} {
-    error "recovered: found [llength $pins] data pins of the synchronizer's first stage, not 1"
-  }
-  for {set count 0} {$count < $recovered_reset_delays} {incr count} {
-    set_dont_touch [insert_buffer -buffer_cell $reset_delay_cell -load_pins $pins \
-      -buffer_name reset_delay -net_name reset_delay_net]
-  }
-}
+set reset_delay_count 5

@@ -13,6 +13,14 @@ set design nbms_top
 # routes
 set hold_margin        6
 
+# The functional constraints take the reset pin's hold off, so repair never
+# sees the hold check that the shift mode makes at the synchronizer's first
+# stage, with the tester's reset edge at the registers' mean clock arrival.
+# On the earlier asynchronous synchronizer the same check missed by 46 ps at
+# the slow corner and 22 ps at the fast one. Three buffers ahead of the stage
+# add about 80 ps and 30 ps, and the pin's one-period bound leaves room.
+set reset_delay_count  3
+
 # ==============================================================================
 # Outline
 # ==============================================================================

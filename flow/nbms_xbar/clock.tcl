@@ -15,3 +15,12 @@ clock_tree_synthesis \
   -buf_list  $clock_buffers \
   -max_skew  $clock_max_skew \
   -apply_ndr half
+
+# ==============================================================================
+# Batch queue clock gates
+# ==============================================================================
+
+if {$gate_depth > 0} {
+  source $flow_dir/nbms_xbar/gates.tcl
+  move_queue_gates $gate_depth
+}

@@ -15,6 +15,10 @@ set design nbms_xbar
 # missed hold by 0.2 ps with 6.
 set hold_margin        10
 
+# Buffers that each batch queue clock gate moves down its branch after the
+# tree (gates.tcl). The gates stay at the root with 0.
+set gate_depth         0
+
 # ==============================================================================
 # Outline
 # ==============================================================================

@@ -1,13 +1,21 @@
 # ------------------------------------------------------------------------------
 # cts.tcl
-# Clock tree, timing repair at both corners, legal placement
+# Clock tree, chain order, timing repair, legal placement
 # ------------------------------------------------------------------------------
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/flow.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/chains.tcl
+source $flow_dir/lib/hold.tcl
+source $flow_dir/lib/revision.tcl
 source $flow_dir/$::env(FLOW_LEVEL)/setup.tcl
+read_revision_settings
+
+# The hold diagnosis's scratch run stops before chain order and hold
+# repair, so that every path stands as the tree left it
+set scratch [expr {[info exists ::env(FLOW_SCRATCH)] && $::env(FLOW_SCRATCH)}]
 
 # Setup is repaired at the slow corner and hold at the fast one, so both
 # are loaded
@@ -30,29 +38,44 @@ foreach miss [read_constraints $sdc_file] {
   stage_fail "constraint matches nothing: $miss"
 }
 set_propagated_clock [all_clocks]
-free_scan_ports $scan_port_clocks
+if {$report_port_reference} {
+  print_port_references
+}
+
+# ==============================================================================
+# Chain order
+# ==============================================================================
+
+if {!$scratch && $scan_reorder} {
+  set chain_failures [restitch_scan_chains $results_dir/3_place.chains $sync_first_stage \
+    $results_dir/4_cts.chains]
+  foreach failure $chain_failures {
+    stage_fail "scan: $failure"
+  }
+}
 
 # ==============================================================================
 # Timing repair
 # ==============================================================================
 
+free_scan_ports $scan_port_clocks
 estimate_parasitics -placement
 report_stage_timing 4_cts.tree
 
 # Setup keeps 40 ps in hand for the 1.06 GHz revision, as at placement.
 # Hold keeps the level's margin (hold_margin in its setup), since a block's
-# hold reads 4 to 6 ps worse in the top's flat timing than alone. Each ps of
-# hold margin on a port path costs about three at the slow corner.
+# hold reads 4 to 6 ps worse in the top's flat timing than alone. Hold
+# buffers on port paths cost about three times their fast-corner delay at
+# the slow corner, so hold repair keeps the setup margin too, and setup is
+# repaired again behind it.
 set setup_margin 40
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
-# Hold buffers on port paths cost about three times their fast-corner delay
-# at the slow corner. Hold repair keeps the setup margin too, and setup is
-# repaired again behind it.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {!$scratch} {
+  repair_hold cts
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_hold cts
+}
 
 buffer_remaining_ports $port_buffer cts
 detailed_placement

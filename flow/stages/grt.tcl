@@ -7,13 +7,21 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/flow.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/hold.tcl
+source $flow_dir/lib/revision.tcl
 source $flow_dir/$::env(FLOW_LEVEL)/setup.tcl
+read_revision_settings
+
+set scratch [expr {[info exists ::env(FLOW_SCRATCH)] && $::env(FLOW_SCRATCH)}]
 
 set ::clock_tree_built 1
 foreach miss [open_stage $results_dir/4_cts.odb {slow fast}] {
   stage_fail "constraint matches nothing: $miss"
 }
 set_propagated_clock [all_clocks]
+if {$report_port_reference} {
+  print_port_references
+}
 free_scan_ports $scan_port_clocks
 set_dont_use $dont_use_cells
 
@@ -40,9 +48,11 @@ set setup_margin 40
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {!$scratch} {
+  repair_hold grt
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_hold grt
+}
 buffer_remaining_ports $port_buffer grt
 detailed_placement
 global_route -end_incremental
@@ -86,7 +96,7 @@ if {$overflow > 0} {
 # ==============================================================================
 
 lassign [report_stage_timing 5_1_grt] setup_wns hold_wns
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {!$scratch && ($setup_wns < 0 || $hold_wns < 0)} {
   stage_fail [format "timing is not met on the global routes: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
 }
 foreach failure [check_sram_clock_lead grt] {
