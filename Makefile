@@ -44,8 +44,6 @@ ECO_REVISIONS    := $(foreach revision,$(REVISIONS),$(if $(filter eco,$(REVISION
 include tools/flow.mk
 -include tools/layout.mk
 -include tools/eco.mk
--include tools/recovered.mk
--include tools/grade110.mk
 -include formal/model.mk
 
 # ----------------------------------------------------------------------------
@@ -236,57 +234,63 @@ stage_ready = $(if $(strip $(foreach level,$(LEVELS),$(if $(and $(wildcard build
 CHECK_STAGE      ?= $(firstword $(call stage_ready,6_final) 3_place)
 CHECK_BLOCK_LEFS ?= $(foreach block,$(HARDENED_$(TOP_LEVEL)),$(firstword \
                       $(wildcard build/$(block)/$(block).$(CHECK_STAGE).lef $(VIEW_LEF_$(block))) build/$(block)/$(block).$(CHECK_STAGE).lef))
-SRAM_POWER_TABLE ?= build/signoff/$(MAIN_LEVEL)/power/instances.tsv
 
 include tools/checks.mk
 
-CHECKS      := scan-chains reset-states flat-timing port-clocks layout-targets sram-power eco-changes \
-               eco-flat-timing macro-places
-CHECKS      += $(REC_CHECKS) $(G_CHECKS)
+# The own checks and analyses that apply to each revision, each made as
+# CHECK.REVISION or CHECK.REVISION.LEVEL; the levelwise ones are listed in
+# LEVELWISE_CHECKS. make checks runs every revision's list, the RTL's reset
+# check and the port needs behind the grade's budgets.
+LEVELWISE_CHECKS := scan-chains layout-targets floorplan-targets macro-places eco-changes hold-loss \
+                    port-reference hold-diagnosis
+CHECKS_base      := scan-chains flat-timing port-clocks layout-targets sram-power floorplan-targets \
+                    hold-census allowance hold-diagnosis
+CHECKS_eco       := eco-changes flat-timing macro-places hold-census
+CHECKS_eco110    := eco-changes flat-timing macro-places hold-census
+CHECKS_recovered := scan-chains flat-timing port-clocks layout-targets sram-power macro-places \
+                    hold-census hold-loss allowance
+CHECKS_grade110  := scan-chains flat-timing port-clocks layout-targets sram-power macro-places \
+                    floorplan-targets hold-census hold-loss allowance reset-hold port-reference gate-enables
+CHECK_NAMES      := $(sort $(foreach revision,$(REVISIONS),$(CHECKS_$(revision))))
+
+revision_check_targets = $(foreach check,$(CHECKS_$(1)),$(if $(filter $(check),$(LEVELWISE_CHECKS)),\
+                           $(LEVELS:%=$(check).$(1).%),$(check).$(1)))
+
+CHECKS      := reset-states $(foreach revision,$(REVISIONS),$(call revision_check_targets,$(revision))) port-needs
 CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
                case.layout-tight case.sram-short case.eco-replaced case.macro-moved \
                case.bench-seq-late case.bench-rule-n3 case.bench-rule-c4
 
-.PHONY: checks check-cases hold-census $(CHECKS)
+.PHONY: checks check-cases reset-states $(REVISIONS:%=checks.%) $(CHECK_NAMES)
 
 checks:
 	@$(call run_each,$(CHECKS))
 
-scan-chains:
-	@$(call run_each,$(LEVELS:%=scan-chains.%))
+$(REVISIONS:%=checks.%): checks.%:
+	@$(call run_each,$(call revision_check_targets,$*))
+
+# make CHECK runs the check for every revision whose list names it
+$(foreach check,$(CHECK_NAMES),$(eval $(check): ; @$$(call run_each,$$(call revision_checks,$(check),$(filter $(check),$(LEVELWISE_CHECKS))))))
 
 reset-states: reset-states.rtl
 
-flat-timing: flat-timing.verdict
-
-port-clocks: port-clocks.verdict
-
-layout-targets:
-	@$(call run_each,$(LEVELS:%=layout-targets.%))
-
-sram-power: sram-power.verdict
-
-# Each level's ECO changes at most 3% of its instances, in every revision
-eco-changes:
-	@$(call run_each,$(ECO_CHANGE_TARGETS))
-
-# Every ECO keeps the macros where the base layout placed them, since the
-# frozen comparison no longer keeps the placement of every cell
+# Every revision after the base keeps the macros where the base layout
+# placed them, since the frozen comparison of an ECO no longer keeps the
+# placement of every cell
 MACRO_MASTERS            := fakeram_* $(HARDENED_$(TOP_LEVEL))
 MACRO_COUNT_nbms_slice   := 6
 MACRO_COUNT_nbms_xbar    := 0
 MACRO_COUNT_nbms_top     := 5
-MACRO_PLACE_TARGETS      := $(foreach revision,$(ECO_REVISIONS),$(LEVELS:%=macro-places.$(revision).%))
 
 macro_places = python3 scripts/macro_places.py --level $(1) --base build/$(1)/6_final.def --eco $(2) \
                  --count $(MACRO_COUNT_$(1)) $(foreach master,$(MACRO_MASTERS),--macro '$(master)')
 
-macro-places:
-	@$(call run_each,$(MACRO_PLACE_TARGETS))
-
-$(MACRO_PLACE_TARGETS): macro-places.%: FORCE
-	@echo "$(firstword $(subst ., ,$*)):"
-	@$(call macro_places,$(lastword $(subst ., ,$*)),build/$(lastword $(subst ., ,$*))/$(firstword $(subst ., ,$*))/6_final.def)
+define macro_places_rule
+macro-places.$(1).$(2): FORCE
+	@echo "$(1):"
+	@$$(call macro_places,$(2),$(call rev_dir,$(2),$(1))/6_final.def)
+endef
+$(foreach revision,$(filter-out base,$(REVISIONS)),$(foreach level,$(LEVELS),$(eval $(call macro_places_rule,$(revision),$(level)))))
 
 # One SRAM of the main partition moved by a site
 case.macro-moved: FORCE
@@ -294,15 +298,6 @@ case.macro-moved: FORCE
 	@awk '$$2 == "u_e_ram_0_0.u_ram" && $$5 == "FIXED" { $$7 += 54 } { print }' \
 	   build/$(MAIN_LEVEL)/6_final.def > $(CHECK_DIR)/cases/macro-moved/$(MAIN_LEVEL).def
 	@$(call macro_places,$(MAIN_LEVEL),$(CHECK_DIR)/cases/macro-moved/$(MAIN_LEVEL).def)
-
-# Hold buffers of each routed level, counted by cause (a report, no bar)
-hold-census: $(foreach level,$(LEVELS),build/$(level)/6_final.v build/$(level)/6_final.def)
-	@mkdir -p $(CHECK_DIR)/hold
-	@for level in $(LEVELS); do \
-	   python3 scripts/hold_buffers.py --level $$level --netlist build/$$level/6_final.v \
-	     --def build/$$level/6_final.def --detail --tsv $(CHECK_DIR)/hold/$$level.tsv \
-	     | tee $(CHECK_DIR)/hold/$$level.txt || exit 1; \
-	 done
 
 # Each case is a bad input, and passes only when its check fails on it
 check-cases:
@@ -312,34 +307,25 @@ check-cases:
 # Hand-off views of every level and revision
 # ----------------------------------------------------------------------------
 
-REVISIONS    := base eco eco110 recovered grade110
 VIEW_CORNERS ?= slow typical fast
 
 # Results of each revision, as the layout and ECO includes leave them
-$(foreach level,$(LEVELS),$(eval RESULTS_base_$(level) ?= build/$(level)))
-$(foreach level,$(LEVELS),$(eval RESULTS_eco_$(level)  ?= build/$(level)/eco))
-$(foreach level,$(LEVELS),$(eval RESULTS_eco110_$(level) ?= build/$(level)/eco110))
-$(foreach level,$(LEVELS),$(eval RESULTS_recovered_$(level) ?= build/$(level)/recovered))
-$(foreach level,$(LEVELS),$(eval RESULTS_grade110_$(level) ?= build/$(level)/grade110))
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),\
+  $(eval RESULTS_$(revision)_$(level) ?= build/$(level)$(if $(filter-out base,$(revision)),/$(revision)))))
 
 # Core clock period of each revision, which the check finds in its SDC
-PERIOD_NS_base  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
-                    designs/$(TOP_LEVEL).json)
-PERIOD_NS_eco    = $(ECO_PERIOD_NS_eco)
-PERIOD_NS_eco110 = $(ECO_PERIOD_NS_eco110)
-PERIOD_NS_recovered = $(PERIOD_NS_base)
-PERIOD_NS_grade110  = $(ECO_PERIOD_NS_grade110)
+DESIGN_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+                     designs/$(TOP_LEVEL).json)
+$(foreach revision,$(REVISIONS),$(eval PERIOD_NS_$(revision) = \
+  $(if $(filter design,$(REVISION_PERIOD_$(revision))),$$(DESIGN_PERIOD_NS),$(REVISION_PERIOD_$(revision)))))
 
-# Constraints of each view, and the revision that they read: the recovered
-# layout reads the base revision's clocks and its own constraints where
-# they differ
-$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval VIEW_SDC_recovered_$(level)_$(mode) ?= \
-  $(firstword $(wildcard constraints/recovered/$(level).$(mode).sdc) constraints/$(level).$(mode).sdc))))
-SDC_REVISION_recovered := base
-
-# The 1.10 GHz grade reads its own functional constraints, which name no
-# revision, and the shift constraints of every revision
-$(foreach level,$(LEVELS),$(eval VIEW_SDC_grade110_$(level)_func ?= constraints/grade110/$(level).func.sdc))
+# Constraints of each view: the revision's own where it has them. A layout
+# revision at the design's period reads the base revision's clocks, and one
+# at its own period has constraints that name no revision.
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(foreach mode,func shift,\
+  $(eval VIEW_SDC_$(revision)_$(level)_$(mode) ?= $(call rev_sdc,$(level),$(revision),$(mode))))))
+$(foreach revision,$(LAYOUT_REVISIONS),$(if $(filter design,$(REVISION_PERIOD_$(revision))),\
+  $(eval SDC_REVISION_$(revision) := base)))
 
 handoff_files = $(addprefix build/views/$(1)/$(2)/$(2),.gds .lef .v .func.sdc .shift.sdc \
                   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))

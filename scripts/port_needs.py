@@ -13,8 +13,13 @@ session of scripts/port_needs.tcl.
 """
 
 import argparse
+import os
 import re
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import signoff_timing  # noqa: E402
 
 UNCERTAINTY_NS = 0.030
 
@@ -29,41 +34,28 @@ def group_of(name):
 
 
 def inside_needs(run):
-    table = f"{run}/timing/func/SS/sta.tsv"
-    try:
-        lines = open(table).read().splitlines()
-    except OSError:
-        fail(f"no timing table {table}")
-    period = None
-    outside = {}
-    direction = {}
+    path = f"{run}/timing/func/SS/sta.tsv"
+    table = signoff_timing.read(path, "port needs")
+    period = table.clocks.get("core_clk")
     worst = {}
-    for line in lines:
-        fields = line.split("\t")
-        if fields[0] == "clock" and fields[1] == "core_clk":
-            period = float(fields[2])
-        elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay") and "-max" in fields:
-            port = fields[-1].removeprefix("ports:")
-            outside[port] = float(fields[2])
-            direction[port] = "input" if fields[1] == "set_input_delay" else "output"
-        elif fields[0] == "slack" and fields[1] == "max" and fields[2] in ("setup", "output setup"):
-            if len(fields) != 7:
-                fail(f"unparsed slack line in {table}: {line}")
-            slack = float(fields[4])
-            for port in (fields[5], fields[6]):
-                if port in direction and "/" not in port:
-                    if port not in worst or slack < worst[port]:
-                        worst[port] = slack
+    for side, kind, slack, end, start in table.slacks:
+        if side != "max" or kind not in ("setup", "output setup"):
+            continue
+        for port in (end, start):
+            if port in table.delays and "/" not in port:
+                if port not in worst or slack < worst[port]:
+                    worst[port] = slack
     if period is None:
-        fail(f"no core clock in {table}")
+        fail(f"no core clock in {path}")
     if not worst:
-        fail(f"no port path in {table}")
+        fail(f"no port path in {path}")
     groups = {}
     for port, slack in worst.items():
-        need = period - UNCERTAINTY_NS - outside[port] - slack
-        key = (group_of(port), direction[port])
+        direction, outside = table.delays[port]
+        need = period - UNCERTAINTY_NS - outside - slack
+        key = (group_of(port), direction)
         if key not in groups or need > groups[key][0]:
-            groups[key] = (need, outside[port], slack, port)
+            groups[key] = (need, outside, slack, port)
     return period, groups
 
 

@@ -4,8 +4,13 @@
 # Layout against sign-off: port reference and port slack
 # ----------------------------------------------------------------------------
 
+import os
 import re
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import signoff_timing  # noqa: E402
 
 
 def fail(message):
@@ -37,28 +42,18 @@ def read_layout(path):
 
 
 def read_signoff(path):
-    references = {}
-    direction = {}
+    table = signoff_timing.read(path, "port reference")
+    references = {clock: (pin, time * 1000) for clock, (pin, time) in table.references.items()}
     slacks = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError:
-        fail(f"no sign-off timing table {path}")
-    for line in lines:
-        fields = line.split("\t")
-        if fields[0] == "reference":
-            references[fields[1]] = (fields[2], float(fields[3]) * 1000)
-        elif fields[0] == "port":
-            direction[fields[1]] = fields[2]
-    for line in lines:
-        fields = line.split("\t")
-        if fields[0] == "slack" and fields[1] == "max" and fields[2] in ("setup", "output setup"):
-            slack = float(fields[4]) * 1000
-            for name in (fields[5], fields[6]):
-                if name in direction:
-                    key = (re.sub(r"\[\d+\]$", "", name), direction[name])
-                    if key not in slacks or slack < slacks[key]:
-                        slacks[key] = slack
+    for side, kind, slack_ns, end, start in table.slacks:
+        if side != "max" or kind not in ("setup", "output setup"):
+            continue
+        slack = slack_ns * 1000
+        for name in (end, start):
+            if name in table.ports:
+                key = (re.sub(r"\[\d+\]$", "", name), table.ports[name])
+                if key not in slacks or slack < slacks[key]:
+                    slacks[key] = slack
     if not references:
         fail(f"{path}: no reference row")
     return references, slacks

@@ -4,7 +4,12 @@
 # Worst setup and hold of a sign-off run, by path class
 # ----------------------------------------------------------------------------
 
+import os
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import signoff_timing  # noqa: E402
 
 
 def fail(message):
@@ -23,25 +28,13 @@ def path_class(start, end, ports):
 
 
 def read(path, side):
-    ports = set()
+    table = signoff_timing.read(path, "slack classes")
     worst = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError:
-        fail(f"no timing table {path}")
-    for line in lines:
-        fields = line.split("\t")
-        if fields[0] == "port":
-            ports.add(fields[1])
-    for line in lines:
-        fields = line.split("\t")
-        if fields[0] != "slack" or fields[1] != side:
+    for row_side, kind, slack_ns, end, start in table.slacks:
+        if row_side != side:
             continue
-        if len(fields) != 7:
-            fail(f"unparsed slack line in {path}: {line}")
-        slack = float(fields[4]) * 1000
-        end, start = fields[5], fields[6]
-        group = path_class(start, end, ports)
+        slack = slack_ns * 1000
+        group = path_class(start, end, table.ports)
         if group not in worst or slack < worst[group][0]:
             worst[group] = (slack, start, end)
     if not worst:
