@@ -300,3 +300,38 @@ proc check_row_fill {} {
   }
   return {}
 }
+
+# ==============================================================================
+# Stage checks
+# ==============================================================================
+
+# The layout checks that a stage names, in this order, each failure
+# recorded against the stage: legality, macros, supplies, taps, fill,
+# constraints
+proc check_stage {stage checks} {
+  global results_dir supply_nets tap_limit other_mode_endpoints
+  set failures {}
+  if {"legality" in $checks} {
+    if {[catch {check_placement -verbose -report_file_name $results_dir/$stage.legality} message]} {
+      lappend failures "placement: $message"
+    }
+  }
+  if {"macros" in $checks} {
+    set failures [concat $failures [check_macros]]
+  }
+  if {"supplies" in $checks} {
+    set failures [concat $failures [check_supplies $supply_nets]]
+  }
+  if {"taps" in $checks} {
+    set failures [concat $failures [check_tap_distance $tap_limit]]
+  }
+  if {"fill" in $checks} {
+    set failures [concat $failures [check_row_fill]]
+  }
+  if {"constraints" in $checks} {
+    set failures [concat $failures [check_constraints $results_dir/$stage.setup $other_mode_endpoints]]
+  }
+  foreach failure $failures {
+    stage_fail $failure
+  }
+}

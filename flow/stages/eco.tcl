@@ -279,24 +279,7 @@ if {$antenna_nets > 0} {
 filler_placement $filler_cells
 global_connect
 
-if {[catch {check_placement -verbose -report_file_name $results_dir/6_final.legality} message]} {
-  stage_fail "placement: $message"
-}
-foreach failure [check_macros] {
-  stage_fail $failure
-}
-foreach failure [check_supplies $supply_nets] {
-  stage_fail $failure
-}
-foreach failure [check_tap_distance $tap_limit] {
-  stage_fail $failure
-}
-foreach failure [check_row_fill] {
-  stage_fail $failure
-}
-foreach failure [check_constraints $results_dir/6_final.setup $other_mode_endpoints] {
-  stage_fail $failure
-}
+check_stage 6_final {legality macros supplies taps fill constraints}
 
 # The database and DEF are written ahead of extraction, as in the final stage
 save_stage 6_final

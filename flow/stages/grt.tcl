@@ -68,15 +68,7 @@ estimate_parasitics -global_routing
 # Checks
 # ==============================================================================
 
-if {[catch {check_placement -verbose -report_file_name $results_dir/5_1_grt.legality} message]} {
-  stage_fail "placement: $message"
-}
-foreach failure [check_supplies $supply_nets] {
-  stage_fail $failure
-}
-foreach failure [check_constraints $results_dir/5_1_grt.setup $other_mode_endpoints] {
-  stage_fail $failure
-}
+check_stage 5_1_grt {legality supplies constraints}
 
 # The kit's LEF has no antenna rules, so this stays a check
 set antenna_nets [check_antennas -report_file $results_dir/5_1_grt.antenna]

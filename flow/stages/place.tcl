@@ -65,21 +65,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Checks
 # ==============================================================================
 
-if {[catch {check_placement -verbose -report_file_name $results_dir/3_place.legality} message]} {
-  stage_fail "placement: $message"
-}
-foreach failure [check_macros] {
-  stage_fail $failure
-}
-foreach failure [check_supplies $supply_nets] {
-  stage_fail $failure
-}
-foreach failure [check_tap_distance $tap_limit] {
-  stage_fail $failure
-}
-foreach failure [check_constraints $results_dir/3_place.setup $other_mode_endpoints] {
-  stage_fail $failure
-}
+check_stage 3_place {legality macros supplies taps constraints}
 
 # ==============================================================================
 # Reports
