@@ -371,6 +371,37 @@ proc router_violations {report_file} {
   return $count
 }
 
+# Detailed routing in up to three calls, each of which goes on from the
+# wires that the last one left; returns the last call's violations
+proc route_in_calls {drc_report tag} {
+  global min_signal_layer max_signal_layer
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route \
+      -output_drc           $drc_report \
+      -bottom_routing_layer $min_signal_layer \
+      -top_routing_layer    $max_signal_layer \
+      -verbose 1
+    set violations [router_violations $drc_report]
+    puts "$tag: call $call of the router leaves $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  return $violations
+}
+
+# The stage's database and DEF are written ahead of extraction, which drops
+# the router's patches. The kit has one set of extraction rules, which
+# serves both corners.
+proc save_and_extract {stage} {
+  global platform_dir results_dir
+  save_stage $stage
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/$stage.spef
+  read_spef -corner slow $results_dir/$stage.spef
+  read_spef -corner fast $results_dir/$stage.spef
+}
+
 # ==============================================================================
 # Ports
 # ==============================================================================

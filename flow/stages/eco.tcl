@@ -250,18 +250,7 @@ puts "eco: [dict size $touched_nets] nets to route again"
 global_route -end_incremental
 
 set drc_report $results_dir/6_final.drc
-for {set call 1} {$call <= 3} {incr call} {
-  detailed_route \
-    -output_drc           $drc_report \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer    $max_signal_layer \
-    -verbose 1
-  set violations [router_violations $drc_report]
-  puts "eco: call $call of the router leaves $violations violations"
-  if {$violations == 0} {
-    break
-  }
-}
+set violations [route_in_calls $drc_report eco]
 if {$violations > 0} {
   stage_fail "the router left $violations violations, see $drc_report"
 }
@@ -281,17 +270,11 @@ global_connect
 
 check_stage 6_final {legality macros supplies taps fill constraints}
 
-# The database and DEF are written ahead of extraction, as in the final stage
-save_stage 6_final
-
 # ==============================================================================
 # Extracted timing
 # ==============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef -corner slow $results_dir/6_final.spef
-read_spef -corner fast $results_dir/6_final.spef
+save_and_extract 6_final
 
 lassign [report_stage_timing 6_final] setup_wns hold_wns
 lassign [endpoints_under_zero] setup_misses hold_misses

@@ -23,19 +23,11 @@ global_connect
 
 check_stage 6_final {legality macros supplies taps fill constraints}
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches
-save_stage 6_final
-
 # ==============================================================================
 # Extracted timing
 # ==============================================================================
 
-# The kit has one set of extraction rules, which serves both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef -corner slow $results_dir/6_final.spef
-read_spef -corner fast $results_dir/6_final.spef
+save_and_extract 6_final
 
 report_stage_timing 6_final
 foreach failure [check_sram_clock_lead final] {

@@ -22,21 +22,8 @@ free_scan_ports $scan_port_clocks
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 read_guides $results_dir/5_1_grt.guide
 
-# A call that ends with violations is followed by up to two more, each of
-# which goes on from the wires that the last one left
 set drc_report $results_dir/5_2_route.drc
-for {set call 1} {$call <= 3} {incr call} {
-  detailed_route \
-    -output_drc           $drc_report \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer    $max_signal_layer \
-    -verbose 1
-  set violations [router_violations $drc_report]
-  puts "route: call $call of the router leaves $violations violations"
-  if {$violations == 0} {
-    break
-  }
-}
+set violations [route_in_calls $drc_report route]
 
 # ==============================================================================
 # Checks
