@@ -184,6 +184,17 @@ floorplan-targets.$(1).$(2): $(call rev_dir,$(2),$(1))/3_place.def
 endef
 $(foreach revision,$(LAYOUT_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call floorplan_target_rules,$(revision),$(level)))))
 
+# The placed top with u_slice_1 moved east into the notch
+case.notch-cell: FORCE build/$(TOP_LEVEL)/3_place.def
+	@mkdir -p $(CHECK_DIR)/cases/notch-cell
+	@awk '$$2 == "u_slice_1" && $$4 == "+" { $$7 = 210000 } { print }' build/$(TOP_LEVEL)/3_place.def \
+	   > $(CHECK_DIR)/cases/notch-cell/3_place.def
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEVEL=$(TOP_LEVEL) FLOW_RESULTS=$(CHECK_DIR)/cases/notch-cell \
+	  FLOW_BLOCK_LEFS="$(call block_lefs,$(TOP_LEVEL),base)" \
+	  $(PICTURE) -no_splash -exit flow/stages/targets.tcl > $(CHECK_DIR)/cases/notch-cell/targets.log 2>&1 \
+	  || { grep -E '^FAIL' $(CHECK_DIR)/cases/notch-cell/targets.log | head -n 3; exit 1; }
+	@grep -E '^targets:' $(CHECK_DIR)/cases/notch-cell/targets.log
+
 # ----------------------------------------------------------------------------
 # Hold buffers, hold loss and hold diagnosis
 # ----------------------------------------------------------------------------
