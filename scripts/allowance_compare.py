@@ -4,43 +4,32 @@
 # Flat against own hold slack at the crossbar's decoder inputs
 # ----------------------------------------------------------------------------
 
-import re
+import os
 import sys
 
-FLAT = re.compile(r"endpoint (\S+) slack (-?[0-9.]+)$")
-OWN = re.compile(r"endpoint (\S+) class \{(input dec_[^}]*)\} slack (-?[0-9.]+)$")
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import slack_table  # noqa: E402
+
+CHECK = "allowance compare"
 
 
 def fail(message):
-    print(f"FAIL allowance compare: {message}")
+    print(f"FAIL {CHECK}: {message}")
     sys.exit(1)
-
-
-def read(path, pattern, groups):
-    found = {}
-    done = False
-    with open(path) as handle:
-        for line in handle:
-            line = line.strip()
-            if line.startswith("done "):
-                done = True
-                continue
-            match = pattern.match(line)
-            if match:
-                found[match.group(1)] = float(match.group(groups))
-    if not done:
-        fail(f"{path}: no closing line, the run may have stopped")
-    if not found:
-        fail(f"{path}: no decoder-input endpoint")
-    return found
 
 
 def main():
     if len(sys.argv) != 4:
         fail("usage: allowance_compare.py LABEL FLAT_ENDPOINTS OWN_SLACKS")
     label, flat_path, own_path = sys.argv[1:]
-    flat = read(flat_path, FLAT, 2)
-    own = read(own_path, OWN, 3)
+    flat = {pin: slack for pin, _, slack in slack_table.read(flat_path, CHECK, classes=False)}
+    if not flat:
+        fail(f"{flat_path}: no decoder-input endpoint")
+    own = {pin: slack for pin, group, slack in slack_table.read(own_path, CHECK) if group.startswith("input dec_")}
+    if not own:
+        fail(f"{own_path}: no decoder-input endpoint")
+
     pairs = sorted((flat[pin] - own[pin], pin, flat[pin], own[pin]) for pin in own if pin in flat)
     if not pairs:
         fail("no endpoint in both runs")

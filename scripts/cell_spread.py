@@ -6,8 +6,13 @@
 
 import argparse
 import glob
+import os
 import re
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_components  # noqa: E402
 
 PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef/*.lef"
 LEFT_OUT = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -35,6 +40,7 @@ def read_sizes(paths):
 
 
 def read_def(path, sizes):
+    components = def_components.read(path, "cell spread")
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -44,19 +50,16 @@ def read_def(path, sizes):
     rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     if not rows:
         fail(f"{path}: no ROW")
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if start < 0 or end < 0:
-        fail(f"{path}: no COMPONENTS section")
     cells = []
-    for name, master, x, y in re.findall(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                                         text[start:end], re.M):
-        if master not in sizes:
-            fail(f"{path}: no size for {master}")
-        if LEFT_OUT.match(master):
+    for component in components.values():
+        if component.status not in ("PLACED", "FIXED"):
             continue
-        width, height = sizes[master]
-        cells.append((int(x) / scale, int(y) / scale, width, height))
+        if component.master not in sizes:
+            fail(f"{path}: no size for {component.master}")
+        if LEFT_OUT.match(component.master):
+            continue
+        width, height = sizes[component.master]
+        cells.append((component.x / scale, component.y / scale, width, height))
     return rows, scale, cells
 
 

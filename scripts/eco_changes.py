@@ -6,7 +6,12 @@
 
 import argparse
 import fnmatch
+import os
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_components  # noqa: E402
 
 CHECK = "eco changes"
 
@@ -16,26 +21,8 @@ def fail(message):
     return 1
 
 
-def read_components(path):
-    """Master, origin and orientation of each component of a DEF."""
-    components = {}
-    with open(path) as handle:
-        text = handle.read()
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if start < 0 or end < 0:
-        raise ValueError("no COMPONENTS section")
-    for statement in text[start:end].split(";")[1:]:
-        tokens = statement.split()
-        if len(tokens) < 3 or tokens[0] != "-":
-            continue
-        name, master = tokens[1], tokens[2]
-        place = None
-        for index, token in enumerate(tokens):
-            if token in ("PLACED", "FIXED", "COVER") and tokens[index + 1] == "(":
-                place = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
-        components[name] = (master, place)
-    return components
+def place(component):
+    return component.x, component.y, component.orientation
 
 
 def main():
@@ -52,23 +39,20 @@ def main():
 
     layouts = {}
     for role, path in (("base", arguments.base), ("eco", arguments.eco)):
-        try:
-            components = read_components(path)
-        except (OSError, ValueError) as error:
-            return fail(f"{arguments.level}: {path}: {error}")
-        layouts[role] = {name: record for name, record in components.items()
-                         if not any(fnmatch.fnmatchcase(record[0], pattern) for pattern in arguments.skip)}
+        layouts[role] = {name: component for name, component in def_components.read(path, CHECK).items()
+                         if not any(fnmatch.fnmatchcase(component.master, pattern) for pattern in arguments.skip)}
     base, eco = layouts["base"], layouts["eco"]
     if not base:
         return fail(f"{arguments.level}: {arguments.base} holds no instance to count")
 
+    # A change of status alone, such as PLACED to FIXED, is no move
     changes = {"added": [], "removed": [], "resized": [], "moved": []}
-    for name, (master, place) in eco.items():
+    for name, component in eco.items():
         if name not in base:
             changes["added"].append(name)
-        elif base[name][0] != master:
+        elif base[name].master != component.master:
             changes["resized"].append(name)
-        elif base[name][1] != place:
+        elif place(base[name]) != place(component):
             changes["moved"].append(name)
     changes["removed"] = [name for name in base if name not in eco]
 

@@ -11,6 +11,10 @@ import re
 import sys
 from collections import Counter
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_components  # noqa: E402
+
 CHECK = "hold buffers"
 PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef/*.lef"
 PARTITIONS = ("nbms_slice", "nbms_xbar")
@@ -298,13 +302,7 @@ def rank(label):
 
 def def_holds(path):
     """Hold buffers placed in the COMPONENTS section of a DEF."""
-    with open(path) as handle:
-        text = handle.read()
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if start < 0 or end < 0:
-        raise ParseError(f"{path}: no COMPONENTS section")
-    return len(re.findall(r"^\s*-\s+hold\d+\s", text[start:end], re.M))
+    return sum(1 for name in def_components.read(path, CHECK) if HOLD.match(name))
 
 
 # ============================================================================

@@ -4,11 +4,14 @@
 # Hold slack lost from global routing to extraction, by class
 # ----------------------------------------------------------------------------
 
+import os
 import re
 import sys
 from collections import defaultdict
 
-LINE = re.compile(r"endpoint (\S+) class \{([^}]*)\} slack (-?[0-9.]+)$")
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import slack_table  # noqa: E402
 
 
 def fail(message):
@@ -17,22 +20,7 @@ def fail(message):
 
 
 def read(path):
-    slacks = {}
-    done = False
-    with open(path) as handle:
-        for line in handle:
-            line = line.rstrip("\n")
-            if line.startswith("#"):
-                continue
-            if line.startswith("done "):
-                done = True
-                continue
-            match = LINE.match(line)
-            if not match:
-                fail(f"{path}: cannot read '{line}'")
-            slacks[match.group(1)] = (match.group(2), float(match.group(3)))
-    if not done:
-        fail(f"{path}: no closing line, the run may have stopped")
+    slacks = {pin: (name, slack) for pin, name, slack in slack_table.read(path, "hold loss")}
     if not slacks:
         fail(f"{path}: no endpoints")
     return slacks

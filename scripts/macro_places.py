@@ -6,7 +6,12 @@
 
 import argparse
 import fnmatch
+import os
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_components  # noqa: E402
 
 CHECK = "macro places"
 
@@ -18,27 +23,13 @@ def fail(message):
 
 def read_macros(path, patterns):
     """Master, status, origin and orientation of each macro component."""
-    with open(path) as handle:
-        text = handle.read()
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if start < 0 or end < 0:
-        raise ValueError("no COMPONENTS section")
     macros = {}
-    for statement in text[start:end].split(";")[1:]:
-        tokens = statement.split()
-        if len(tokens) < 3 or tokens[0] != "-":
+    for name, component in def_components.read(path, CHECK).items():
+        if not any(fnmatch.fnmatchcase(component.master, pattern) for pattern in patterns):
             continue
-        name, master = tokens[1], tokens[2]
-        if not any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns):
-            continue
-        place = None
-        for index, token in enumerate(tokens):
-            if token in ("PLACED", "FIXED", "COVER") and tokens[index + 1] == "(":
-                place = (token, tokens[index + 2], tokens[index + 3], tokens[index + 5])
-        if place is None:
+        if component.status is None:
             raise ValueError(f"macro {name} has no place")
-        macros[name] = (master, *place)
+        macros[name] = component
     return macros
 
 
@@ -55,7 +46,7 @@ def main():
     for role, path in (("base", arguments.base), ("eco", arguments.eco)):
         try:
             layouts[role] = read_macros(path, arguments.macro)
-        except (OSError, ValueError) as error:
+        except ValueError as error:
             return fail(f"{arguments.level}: {path}: {error}")
     base, eco = layouts["base"], layouts["eco"]
 
@@ -68,7 +59,7 @@ def main():
         if name not in eco:
             problems.append(f"{name} is missing")
         elif eco[name] != record:
-            problems.append(f"{name} was {' '.join(record)}, is {' '.join(eco[name])}")
+            problems.append(f"{name} was {' '.join(map(str, record))}, is {' '.join(map(str, eco[name]))}")
     problems += [f"{name} is new" for name in sorted(eco) if name not in base]
     if problems:
         return fail(f"{arguments.level}: " + "; ".join(problems))

@@ -4,10 +4,12 @@
 # Worst shift-mode hold by class in a layout stage
 # ----------------------------------------------------------------------------
 
-import re
+import os
 import sys
 
-LINE = re.compile(r"endpoint (\S+) class \{([^}]*)\} slack (-?[0-9.]+)$")
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import slack_table  # noqa: E402
 
 
 def fail(message):
@@ -20,25 +22,9 @@ def main():
         fail("usage: shift_hold.py LABEL SLACKS")
     label, path = sys.argv[1:]
     worst = {}
-    done = False
-    try:
-        lines = open(path).read().splitlines()
-    except OSError:
-        fail(f"no slack table {path}")
-    for line in lines:
-        if line.startswith("#"):
-            continue
-        if line.startswith("done "):
-            done = True
-            continue
-        match = LINE.match(line)
-        if not match:
-            fail(f"{path}: cannot read '{line}'")
-        end, group, slack = match.group(1), match.group(2), float(match.group(3))
+    for end, group, slack in slack_table.read(path, "shift timing"):
         if group not in worst or slack < worst[group][0]:
             worst[group] = (slack, end)
-    if not done:
-        fail(f"{path}: no closing line, the session may have stopped")
     if not worst:
         print(f"shift: {label} no hold endpoint under 60 ps at the fast corner")
         return

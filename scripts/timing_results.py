@@ -9,34 +9,45 @@ import os
 import sys
 
 
-def read_result(folder, fields):
-    path = os.path.join(folder, "result.txt")
-    if not os.path.exists(path):
-        reason = "the session left no result"
-        log = os.path.join(folder, "session.log")
-        if os.path.exists(log):
-            with open(log, errors="replace") as handle:
-                stops = [line.split(": ", 1)[-1] for line in handle.read().splitlines() if line.startswith("FAIL ")]
-            if stops:
-                reason = stops[0]
-        return None, f"{os.path.basename(folder)}: {reason}"
-    with open(path) as handle:
-        words = handle.read().split()
-    if len(words) != fields:
-        return None, f"{path}: {len(words)} fields, not {fields}"
-    return words, None
+def read_results(folders, fields, problems):
+    """Fields of each session's result, in the order of the folders.
+
+    A session without a readable result is left out and its reason added
+    to problems, in step with what the caller adds for the rows before it.
+    """
+    for folder in folders:
+        path = os.path.join(folder, "result.txt")
+        if not os.path.exists(path):
+            reason = "the session left no result"
+            log = os.path.join(folder, "session.log")
+            if os.path.exists(log):
+                with open(log, errors="replace") as handle:
+                    stops = [line.split(": ", 1)[-1] for line in handle.read().splitlines() if line.startswith("FAIL ")]
+                if stops:
+                    reason = stops[0]
+            problems.append(f"{os.path.basename(folder)}: {reason}")
+            continue
+        with open(path) as handle:
+            words = handle.read().split()
+        if len(words) != fields:
+            problems.append(f"{path}: {len(words)} fields, not {fields}")
+            continue
+        yield words
+
+
+def verdict(check, figure, problems):
+    if problems:
+        print(f"FAIL {check}: {figure}; " + "; ".join(problems))
+        return 1
+    print(f"PASS {check}: {figure}")
+    return 0
 
 
 def flat(folders):
     check = "flat timing"
     problems = []
     rows = []
-    for folder in folders:
-        words, problem = read_result(folder, 8)
-        if problem:
-            problems.append(problem)
-            continue
-        mode, corner, stage, setup, setup_failing, hold, hold_failing, parasitics = words
+    for mode, corner, stage, setup, setup_failing, hold, hold_failing, parasitics in read_results(folders, 8, problems):
         rows.append((mode, corner, stage, float(setup), int(setup_failing), float(hold), int(hold_failing), parasitics))
 
     print(f"{'mode':<6} {'corner':<6} {'setup_ps':>9} {'failing':>8} {'hold_ps':>9} {'failing':>8}  parasitics")
@@ -59,23 +70,14 @@ def flat(folders):
         figure += ", placed netlists without parasitics and with ideal clocks"
     elif any(row[7] == "tree_only" for row in rows):
         figure += ", clock tree without parasitics"
-    if problems:
-        print(f"FAIL {check}: {figure}; " + "; ".join(problems))
-        return 1
-    print(f"PASS {check}: {figure}")
-    return 0
+    return verdict(check, figure, problems)
 
 
 def clocks(folders):
     check = "port clocks"
     problems = []
     rows = []
-    for folder in folders:
-        words, problem = read_result(folder, 8)
-        if problem:
-            problems.append(problem)
-            continue
-        corner, registers, mean, spread, worst, over, bar, pin = words
+    for corner, registers, mean, spread, worst, over, bar, pin in read_results(folders, 8, problems):
         rows.append((corner, int(registers), float(mean), float(spread), float(worst), int(over), float(bar), pin))
         if int(over) > 0:
             problems.append(f"{corner}: {over} port registers more than {float(bar):.1f} ps from the mean, worst {float(worst):.1f} ps at {pin}")
@@ -84,11 +86,7 @@ def clocks(folders):
         return 1
     figure = ", ".join(f"{row[0]} {row[1]} registers at mean {row[2]:.1f} ps, worst {row[4]:.1f} ps off (limit {row[6]:.1f})"
                        for row in rows)
-    if problems:
-        print(f"FAIL {check}: {figure}; " + "; ".join(problems))
-        return 1
-    print(f"PASS {check}: {figure}")
-    return 0
+    return verdict(check, figure, problems)
 
 
 def main():

@@ -122,9 +122,9 @@ foreach inst [$block getInsts] {
 
 # At the top no cell stands in the notch, and no gap between partitions is
 # wider than a channel may be
-if {[info exists notch_width_share]} {
-  set notch_x [expr {[$die xMax] - round([$die dx] * $notch_width_share)}]
-  set notch_y [expr {[$die yMax] - round([$die dy] * $notch_height_share)}]
+if {[info exists notch_origin]} {
+  set notch_x [ord::microns_to_dbu [lindex $notch_origin 0]]
+  set notch_y [ord::microns_to_dbu [lindex $notch_origin 1]]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
