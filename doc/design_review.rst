@@ -165,96 +165,96 @@ The recovered layout's plan sections (5.2, 6 and 12.3) and its constraints were 
 measured arrivals of R19 and of the first recovered runs, independently of their writer, before its
 final runs. The findings and their coverage are listed below.
 
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| Finding | Failing case            | Severity | Fix, or reason for none | Covered by              |
-+=========+=========================+==========+=========================+=========================+
-| RL-1    | The crossbar's decoder  | high     | The class keeps 17 ps,  | R20 section 4 (make     |
-|         | inputs kept 14 ps in    |          | above the largest loss  | rec-loss), runs 7 and 8 |
-|         | the recovered layout    |          | measured. Section 12.3  |                         |
-|         | against a measured loss |          | and R19 give the gated  |                         |
-|         | of up to 16.1 ps from   |          | registers as the cause. |                         |
-|         | the last global route   |          |                         |                         |
-|         | to sign-off, and plan   |          |                         |                         |
-|         | section 12.3 put the    |          |                         |                         |
-|         | loss down to the port   |          |                         |                         |
-|         | reference register      |          |                         |                         |
-|         | moving between          |          |                         |                         |
-|         | sessions. The loss      |          |                         |                         |
-|         | comes from the batch    |          |                         |                         |
-|         | queue's gated           |          |                         |                         |
-|         | registers, whose clock  |          |                         |                         |
-|         | the global routes read  |          |                         |                         |
-|         | about 10 ps early.      |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-2    | Plan section 5.2        | medium   | Section 5.2 states the  | R20 section 4 (make     |
-|         | derived the -14 ps      |          | view-based figure. The  | rec-allowance), the     |
-|         | allowance from flat     |          | top's sign-off and flat | top's sign-off in R20   |
-|         | timing alone, which     |          | timing of the recovered | section 3               |
-|         | reads the decoder-input |          | layout are the checks   |                         |
-|         | registers at least 12.2 |          | that stand.             |                         |
-|         | ps better than the      |          |                         |                         |
-|         | crossbar alone. The     |          |                         |                         |
-|         | top's sign-off times    |          |                         |                         |
-|         | the crossbar by its     |          |                         |                         |
-|         | views, which in the     |          |                         |                         |
-|         | base layout read them   |          |                         |                         |
-|         | only about 10.2 ps      |          |                         |                         |
-|         | better, so an endpoint  |          |                         |                         |
-|         | that the crossbar       |          |                         |                         |
-|         | closes at 0 ps would    |          |                         |                         |
-|         | keep about 4.2 ps at    |          |                         |                         |
-|         | the top rather than 6   |          |                         |                         |
-|         | ps.                     |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-3    | The first margins of    | medium   | Each class keeps at     | R20 runs 6 to 8 and     |
-|         | the recovered layout    |          | least the largest loss  | section 4               |
-|         | (6, 10 and 6 ps, hops 4 |          | measured for it in the  |                         |
-|         | to 6 ps) lay below what |          | recovered layout (plan  |                         |
-|         | each class was measured |          | section 12.3).          |                         |
-|         | to lose from the last   |          |                         |                         |
-|         | global route to         |          |                         |                         |
-|         | sign-off, so that       |          |                         |                         |
-|         | sign-off passed by      |          |                         |                         |
-|         | chance of where the     |          |                         |                         |
-|         | losses fell.            |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-4    | The flow's hold repair  | medium   | The call stands in the  | R20 runs 7 and 8        |
-|         | named an option of the  |          | tools folder, and the   |                         |
-|         | layout tool's own       |          | layout script sources   |                         |
-|         | outside the tools       |          | it by name.             |                         |
-|         | folder, so the layout   |          |                         |                         |
-|         | scripts no longer kept  |          |                         |                         |
-|         | to OpenROAD's commands. |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-5    | Plan section 12.3 said  | low      | Section 12.3 names both | R19 section 2           |
-|         | that a port path misses |          | terms, derate and skew. |                         |
-|         | by the derate of the    |          |                         |                         |
-|         | whole insertion delay.  |          |                         |                         |
-|         | In the slice about 12   |          |                         |                         |
-|         | ps of the miss is skew  |          |                         |                         |
-|         | between the reference   |          |                         |                         |
-|         | register and the        |          |                         |                         |
-|         | capturing register.     |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-6    | Plan section 5.2 cited  | low      | R19 gains the allowance | R19 section 5 (make     |
-|         | R19 for the flat        |          | run of the base layout  | rec-allowance.base)     |
-|         | against own figures     |          | with these figures.     |                         |
-|         | (12.2 ps least, 22.5 ps |          |                         |                         |
-|         | median), which R19 did  |          |                         |                         |
-|         | not hold.               |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-7    | Plan section 6 gave the | low      | Section 6 gives the     | R20 section 5           |
-|         | leaf nets a chain       |          | range by domain.        |                         |
-|         | crosses as 26 to 67,    |          |                         |                         |
-|         | where the top's fabric  |          |                         |                         |
-|         | chain crosses 5.        |          |                         |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
-| RL-8    | Reordering the chains   | low      | The restitch removes    | R20 section 5           |
-|         | left the buffers and    |          | each repeater that      |                         |
-|         | inverters that had      |          | drives nothing, and its |                         |
-|         | driven old scan inputs  |          | driver in turn if that  |                         |
-|         | without a load.         |          | is left without a load. |                         |
-+---------+-------------------------+----------+-------------------------+-------------------------+
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| Finding | Failing case            | Severity | Fix, or reason for none | Covered by                  |
++=========+=========================+==========+=========================+=============================+
+| RL-1    | The crossbar's decoder  | high     | The class keeps 17 ps,  | R20 section 4 (make         |
+|         | inputs kept 14 ps in    |          | above the largest loss  | hold-loss.recovered.LEVEL), |
+|         | the recovered layout    |          | measured. Section 12.3  | runs 7 and 8                |
+|         | against a measured loss |          | and R19 give the gated  |                             |
+|         | of up to 16.1 ps from   |          | registers as the cause. |                             |
+|         | the last global route   |          |                         |                             |
+|         | to sign-off, and plan   |          |                         |                             |
+|         | section 12.3 put the    |          |                         |                             |
+|         | loss down to the port   |          |                         |                             |
+|         | reference register      |          |                         |                             |
+|         | moving between          |          |                         |                             |
+|         | sessions. The loss      |          |                         |                             |
+|         | comes from the batch    |          |                         |                             |
+|         | queue's gated           |          |                         |                             |
+|         | registers, whose clock  |          |                         |                             |
+|         | the global routes read  |          |                         |                             |
+|         | about 10 ps early.      |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-2    | Plan section 5.2        | medium   | Section 5.2 states the  | R20 section 4 (make         |
+|         | derived the -14 ps      |          | view-based figure. The  | allowance.recovered and     |
+|         | allowance from flat     |          | top's sign-off and flat | allowance.base), the top's  |
+|         | timing alone, which     |          | timing of the recovered | sign-off in R20 section 3   |
+|         | reads the decoder-input |          | layout are the checks   |                             |
+|         | registers at least 12.2 |          | that stand.             |                             |
+|         | ps better than the      |          |                         |                             |
+|         | crossbar alone. The     |          |                         |                             |
+|         | top's sign-off times    |          |                         |                             |
+|         | the crossbar by its     |          |                         |                             |
+|         | views, which in the     |          |                         |                             |
+|         | base layout read them   |          |                         |                             |
+|         | only about 10.2 ps      |          |                         |                             |
+|         | better, so an endpoint  |          |                         |                             |
+|         | that the crossbar       |          |                         |                             |
+|         | closes at 0 ps would    |          |                         |                             |
+|         | keep about 4.2 ps at    |          |                         |                             |
+|         | the top rather than 6   |          |                         |                             |
+|         | ps.                     |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-3    | The first margins of    | medium   | Each class keeps at     | R20 runs 6 to 8 and         |
+|         | the recovered layout    |          | least the largest loss  | section 4                   |
+|         | (6, 10 and 6 ps, hops 4 |          | measured for it in the  |                             |
+|         | to 6 ps) lay below what |          | recovered layout (plan  |                             |
+|         | each class was measured |          | section 12.3).          |                             |
+|         | to lose from the last   |          |                         |                             |
+|         | global route to         |          |                         |                             |
+|         | sign-off, so that       |          |                         |                             |
+|         | sign-off passed by      |          |                         |                             |
+|         | chance of where the     |          |                         |                             |
+|         | losses fell.            |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-4    | The flow's hold repair  | medium   | The call stands in the  | R20 runs 7 and 8            |
+|         | named an option of the  |          | tools folder, and the   |                             |
+|         | layout tool's own       |          | layout script sources   |                             |
+|         | outside the tools       |          | it by name.             |                             |
+|         | folder, so the layout   |          |                         |                             |
+|         | scripts no longer kept  |          |                         |                             |
+|         | to OpenROAD's commands. |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-5    | Plan section 12.3 said  | low      | Section 12.3 names both | R19 section 2               |
+|         | that a port path misses |          | terms, derate and skew. |                             |
+|         | by the derate of the    |          |                         |                             |
+|         | whole insertion delay.  |          |                         |                             |
+|         | In the slice about 12   |          |                         |                             |
+|         | ps of the miss is skew  |          |                         |                             |
+|         | between the reference   |          |                         |                             |
+|         | register and the        |          |                         |                             |
+|         | capturing register.     |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-6    | Plan section 5.2 cited  | low      | R19 gains the allowance | R19 section 5 (make         |
+|         | R19 for the flat        |          | run of the base layout  | allowance.base)             |
+|         | against own figures     |          | with these figures.     |                             |
+|         | (12.2 ps least, 22.5 ps |          |                         |                             |
+|         | median), which R19 did  |          |                         |                             |
+|         | not hold.               |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-7    | Plan section 6 gave the | low      | Section 6 gives the     | R20 section 5               |
+|         | leaf nets a chain       |          | range by domain.        |                             |
+|         | crosses as 26 to 67,    |          |                         |                             |
+|         | where the top's fabric  |          |                         |                             |
+|         | chain crosses 5.        |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| RL-8    | Reordering the chains   | low      | The restitch removes    | R20 section 5               |
+|         | left the buffers and    |          | each repeater that      |                             |
+|         | inverters that had      |          | drives nothing, and its |                             |
+|         | driven old scan inputs  |          | driver in turn if that  |                             |
+|         | without a load.         |          | is left without a load. |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
 
 1.10 GHz grade
 ==============
@@ -322,7 +322,7 @@ exactly one gate of its own entry, with the RTL's enable and ``scan_en``.
 |         | report was overwritten. |          |                         |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+
 | GR-5    | The comment of the gate | low      | The comment now says    | R22 section 3 (make     |
-|         | move said one copy per  |          | one gate per load,      | g-gates)                |
+|         | move said one copy per  |          | one gate per load,      | gate-enables.grade110)  |
 |         | net at the cut, where   |          | which keeps each ICGx1  |                         |
 |         | the code puts one gate  |          | driving one buffer. The |                         |
 |         | ahead of each leaf      |          | enable fanout is        |                         |

@@ -161,9 +161,9 @@ in an SDC, an empty LEF and an SDC that sources a file by a relative path.
 ---------------------------
 
 The ECO revisions are made by ``flow/stages/eco.tcl``, with each level's margins and edits in
-``flow/LEVEL/eco.tcl`` and the make rules in ``tools/eco.mk``. The stage reads the routed base
-database and its SPEF, sets ``revision`` before the constraints, repairs setup and then hold, and
-may change at most 3% of a level's instances. Only changed cells are legalized and rewired. The
+``flow/LEVEL/eco.tcl`` and the stage's make rule in ``tools/eco.mk``. The stage reads the routed
+base database and its SPEF, sets ``revision`` before the constraints, repairs setup and then hold,
+and may change at most 3% of a level's instances. Only changed cells are legalized and rewired. The
 timing ECO document, section 2, describes the steps.
 
 Every level met 943.40 ps as routed, so the 1.06 GHz ECO changed no instance at any level. Its
@@ -192,36 +192,42 @@ is the revision's period (``build/LEVEL/REVISION/design.json``), and compares th
 DEF in its ``[frozen]`` table. Its goals are a period of at most the revision's and setup and hold
 slack of at least 0.
 
-The recovered revision is not an ECO. ``tools/recovered.mk`` builds it from the base revision's
-placed database through a clock tree, chain order, hold repair by class, routing and fill of its
-own (``flow/recovered``, with each level's margins in ``flow/LEVEL/recovered.tcl``), and the top
-reads the recovered partitions' views. Its configurations ``signoff/LEVEL_recovered.toml`` read
-its DEF and GDS at 980.39 ps with the base revision's limits and goals, and the crossbar's read its
-own functional SDC.
+The recovered and ``grade110`` revisions are not ECOs. They are laid out by the stage scripts of
+the base layout (``flow/stages``), and ``tools/layout.mk`` makes the rules of every revision from
+the table of revisions in the ``Makefile``, whose row gives the revision's start, constraints folder
+and period. The recovered revision takes a copy of the base revision's placed database and chains
+and builds its own clock tree, chain order, hold repair by class, routing and fill. The grade takes
+a copy of the base floorplan of each level and builds its own placement and every stage after it.
+Each revision keeps its databases in ``build/LEVEL/REVISION``, and its top reads the partitions'
+views of the same revision.
 
-The ``grade110`` revision is not an ECO either. ``tools/grade110.mk`` copies the base floorplan of
-each level and builds placement, clock tree, chain order, hold repair by class, routing and fill of
-its own (``flow/grade110``, with each level's margins in ``flow/LEVEL/grade110.tcl``), and the top
-reads the grade's partition views. Its configurations ``signoff/LEVEL_grade110.toml`` read its DEF
-and GDS with the design description at 909.09 ps, its own functional SDC and budgets, and no
-``[frozen]`` table.
+The clock tree and global route stages read a revision's settings for a level from
+``flow/LEVEL/REVISION.tcl`` after the level's ``flow/LEVEL/setup.tcl``. Both revisions set there the
+hold repair by class with their margins (``flow/lib/hold.tcl``) and the chain order after the tree
+(``flow/lib/chains.tcl``). The base revision has no such file and keeps the defaults of
+``flow/lib/revision.tcl``.
+
+The recovered revision's configurations ``signoff/LEVEL_recovered.toml`` read its DEF and GDS at
+980.39 ps with the base revision's limits and goals, and the crossbar's read its own functional
+SDC. The grade's configurations ``signoff/LEVEL_grade110.toml`` read its DEF and GDS with the design
+description at 909.09 ps, its own functional SDC and budgets, and no ``[frozen]`` table.
 
 ----------------------------
 4 Rebuilding and run times
 ----------------------------
 
 The five revisions are rebuilt from a clean checkout by make, and each target first builds what
-it needs, from synthesis on. The ECO revisions start from the base revision's routed databases, the
-recovered revision from its placed ones and the ``grade110`` revision from its floorplans, so they
-cannot be built alone. The targets are listed below.
+it needs, from synthesis on. As the table of revisions gives, the ECO revisions start from the base
+revision's routed databases, the recovered revision from its placed ones and the ``grade110``
+revision from its floorplans, so they cannot be built alone. The targets are listed below.
 
 ==============================  ==========  ====================================================
 Command                         Revision    Result
 ==============================  ==========  ====================================================
 ``make final``                  base        every level's routed database, GDS and picture
 ``make LEVEL.views``            base        the level's LEF and slow, typical and fast Liberty
-``make eco``                    eco,        every level's ECO databases, GDS and pictures
-                                eco110
+``make eco``                    eco         every level's ECO database, GDS and picture
+``make eco110``                 eco110      the same for the 1.10 GHz revision
 ``make LEVEL.eco-views``        eco         the level's LEF and slow, typical and fast Liberty
 ``make LEVEL.eco110-views``     eco110      the same for the 1.10 GHz revision
 ``make views``                  all five    every target above that is out of date, then the

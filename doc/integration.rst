@@ -288,9 +288,10 @@ SDC      constraints of modes func and shift
 =======  =========================================================
 
 The ECO scripts and their sign-off configurations ship with the 1.06 GHz and 1.10 GHz ECO revisions,
-and the grade's layout scripts and configurations with the 1.10 GHz grade. Each Liberty view
-is written with one corner loaded, from an SDC without ``set_driving_cell``, so its arcs leave out
-the driver of the clock port. The SoC counts its clock driver itself.
+and the grade's layout settings (``flow/LEVEL/grade110.tcl``) and configurations with the 1.10 GHz
+grade. Each Liberty view is written with one corner loaded, from an SDC without
+``set_driving_cell``, so its arcs leave out the driver of the clock port. The SoC counts its clock
+driver itself.
 
 --------------------------------
 10 What the integrator must hold

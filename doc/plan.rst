@@ -808,21 +808,21 @@ Slices' ``conv_e_rsp_*`` outputs into the top       n/a         n/a        15 ps
 Scan hops                                           10 ps       10 ps      10 ps
 ==================================================  ==========  =========  ========
 
-The losses that set these margins were measured by ``make rec-loss`` on an earlier recovered layout
-with smaller margins (R20 run 5): in the slice up to 9.0 ps at input ports, 9.4 ps at output ports,
-6.7 ps between registers and 9.7 ps on hops; in the crossbar 5.3 ps at ports other than the
-decoder's, 8.9 ps between registers and on hops, and 16.1 ps at the decoder inputs; at the top
-2.1 ps at ports, 4.8 ps between registers, 6.6 ps on hops and 11.1 ps at the decoder inputs. The
-crossbar's decoder inputs lose most at the batch queue's registers behind clock gates, whose clock
-the global routes read about 10 ps early. The top's decoder inputs reach no register of the top, so
-their margin holds at the crossbar's clock pin for every path into the crossbar. The E responses
-lost 9 ps between the repair's incremental global route and the final one, over wires of up to
-200 um. The detector inputs read 13.2 ps less hold in flat timing than in the top's own sign-off,
-since flat timing takes their budget from the mean clock arrival over every register of the block,
-13 ps before the mean over the top's own registers, so they keep 12 ps at the top. The top adds two
-delay cells ahead of the reset synchronizer to the three of the base tree, since flat timing of
-shift mode, which the flow does not time, read -2.3 ps of hold from ``core_rst_n`` with three cells
-and 3.7 ps with four (R20).
+The losses that set these margins were measured by ``make hold-loss.recovered.LEVEL`` on an
+earlier recovered layout with smaller margins (R20 run 5): in the slice up to 9.0 ps at input ports,
+9.4 ps at output ports, 6.7 ps between registers and 9.7 ps on hops; in the crossbar 5.3 ps at ports
+other than the decoder's, 8.9 ps between registers and on hops, and 16.1 ps at the decoder inputs;
+at the top 2.1 ps at ports, 4.8 ps between registers, 6.6 ps on hops and 11.1 ps at the decoder
+inputs. The crossbar's decoder inputs lose most at the batch queue's registers behind clock gates,
+whose clock the global routes read about 10 ps early. The top's decoder inputs reach no register of
+the top, so their margin holds at the crossbar's clock pin for every path into the crossbar. The E
+responses lost 9 ps between the repair's incremental global route and the final one, over wires of
+up to 200 um. The detector inputs read 13.2 ps less hold in flat timing than in the top's own
+sign-off, since flat timing takes their budget from the mean clock arrival over every register of
+the block, 13 ps before the mean over the top's own registers, so they keep 12 ps at the top. The
+top adds two delay cells ahead of the reset synchronizer to the three of the base tree, since flat
+timing of shift mode, which the flow does not time, read -2.3 ps of hold from ``core_rst_n`` with
+three cells and 3.7 ps with four (R20).
 
 The allowance on the crossbar's decoder inputs is -14 ps (section 5.2). All other constraints are
 those of release 1.2. The layout's figures against release 1.2 are given in R20.
@@ -852,7 +852,10 @@ Placement's repair at 909.09 ps put one buffer behind two of the crossbar's chai
 both the scan output and logic. The recovered layout's chain walk would reconnect that buffer to the
 new last flop and move the logic with it, which sign-off's equivalence check showed on the grade's
 first crossbar (R22). The grade's walk stops below the first net with another load, so only the scan
-output's wire moves. The recovered layout has no such shared buffer.
+output's wire moves. The recovered top has one such buffer, on chain 22 behind
+``u_seq.u_cmd_sync.stage2_q[16]``, which stays the chain's last flop, so its walk moves no logic
+there. The recovered layout keeps its own walk, since the grade's would take the scan output off
+that buffer and change the repair that follows (R24).
 
 The stages time shift mode at the fast corner after the tree and after global routing, each as a
 session of its own, and print the port reference that the constraints take once the tree stands.

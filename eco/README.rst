@@ -129,10 +129,12 @@ Command                                Result
 ``make nbms_slice.eco110``             the same in ``build/nbms_slice/eco110``, at 0.90909 ns
 ``make nbms_slice.eco-views``          the level's 1.06 GHz abstract and slow, typical and fast
                                        views (``eco110-views`` for 1.10 GHz)
-``make eco``                           both ECO revisions of every level
+``make eco``, ``make eco110``          every level of the 1.06 GHz or the 1.10 GHz revision
 ``make eco-changes``                   the change count of every level and revision against 3.0%
-``make macro-places``                  every macro of every ECO at its base place
-``make eco-flat-timing``               flat timing of both revisions' ECO netlists
+``make macro-places``                  every macro of every revision after the base at its base
+                                       place
+``make flat-timing.eco``               flat timing of the 1.06 GHz ECO netlists
+                                       (``flat-timing.eco110`` for 1.10 GHz)
 ``make eco110-round ROUND=N``          round N of the crossbar's 1.10 GHz ECO, timed by sign-off
 ``make signoff``                       also builds every ECO, runs ``signoff/LEVEL_eco.toml`` and
                                        ``signoff/LEVEL_eco110.toml``, and runs the change counts,
