@@ -20,8 +20,8 @@ whose record gives every verdict. The releases are listed below, newest first.
 =======  ================  ===========  =====================================  ==============================
 Release  Commit            Release run  Revisions                              SIGNOFF PASS at the release bars
 =======  ================  ===========  =====================================  ==============================
-2.2      to be recorded    R24, to be   ``base``, ``eco``, ``eco110``,         to be recorded
-                           recorded     ``recovered``, ``grade110``
+2.2      852eba7           R24          ``base``, ``eco``, ``eco110``,         as 2.1 (ten)
+                                        ``recovered``, ``grade110``
 2.1      1cb170e           R23          ``base``, ``eco``, ``eco110``,         base, recovered and grade
                                         ``recovered``, ``grade110``            levels, 1.10 GHz slice (ten)
 2.0      bb52d86           R21          ``base``, ``eco``, ``eco110``,         base and recovered levels,
@@ -40,29 +40,55 @@ those of the release commit.
 2 Release 2.2
 -------------
 
-Release 2.2 changes no result of the design, so the figures, verdicts, closed and open items and
-limits of release 2.1 (section 3) stand until R24 is recorded. The five revisions (``base``,
-``eco``, ``eco110``, ``recovered``, ``grade110``) are built by one flow, in which one make include
-generates the layout rules of every revision from one table of revisions. Every own check
-and analysis has one name that takes the revision, and ``make checks.REVISION`` runs all that apply
-to one revision. The README returns to its specified form, and the release history moves into this
-document.
+Release 2.2 changes no result of the design. The five revisions (``base``, ``eco``, ``eco110``,
+``recovered``, ``grade110``) are built by one flow: the clock-tree and global-route stages read each
+revision's settings for a level, and one make include generates the layout rules of every revision
+from one table of revisions. Every own check and analysis has one name that takes the revision, and
+``make checks.REVISION`` runs all that apply to one revision. The README returns to its specified
+form, and the release history moves into this document. R24 records the merge, what stays apart
+and why, and the release run.
 
-2.1 Release record
-~~~~~~~~~~~~~~~~~~
+2.1 Release and verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release record below is filled in when the release run is recorded.
+The release is commit 852eba7. Its release run (R24) took a clean clone with an empty build folder
+through the layouts (5 min 16 s), ``make signoff SIGNOFF_FLAGS=--record`` (203 min 16 s, every own
+check passing), ``make release``, which had given 14 of the fifteen verdicts, each R23's, when this was written,
+and ``make views``, not yet run. Every routed DEF and GDS of
+the five revisions, and the ECO change lists, are byte-identical to R23's, and the fifteen verdicts
+of ``make signoff`` and the release verdicts given so far are R23's. R23 gave SIGNOFF PASS at the release bars for the three levels of ``base``, ``recovered`` and
+``grade110`` and for ``nbms_slice_eco110``, and the five others fail only at their rows of
+``signoff/pending``. CI passed on a fresh clone of 852eba7 with an empty HOME (9 min 50 s).
 
-==================  ======================================================
-Item                Release 2.2
-==================  ======================================================
-Commit              **to be recorded**
-Release run         R24, **to be recorded**
-Verdicts            **to be recorded**
-``make ci``         **to be recorded**
-==================  ======================================================
+2.2 Closed
+~~~~~~~~~~
 
-2.2 Make targets
+- One flow for the five revisions, each result byte-identical to release 2.1's.
+- The top's floorplan targets, which had read the notch from settings that the frozen outline
+  replaced, pass again at the base and the grade; ``case.notch-cell`` fails as it must.
+- The scripts that read sign-off's timing tables, the layout's slack tables and DEF components
+  share one reader each, and fail on a table cut short.
+
+2.3 Open
+~~~~~~~~
+
+The rows of ``signoff/pending``, unchanged from release 2.1: the four frozen ``tool:`` rows (tried
+again with signoff 1.6d in R24), the crossbar's 1.10 GHz ECO setup miss (-2.5 ps) with its goals
+row, and the 1.10 GHz ECO top's levels row.
+
+2.4 Limits
+~~~~~~~~~~
+
+The limits of release 2.1 (section 3.4) stand, with the change and the additions below:
+
+- The recovered top keeps the chain walk that goes on through a repair buffer shared with logic,
+  since the corrected walk changed its layout. Its one such buffer, on chain 22, keeps its last flop,
+  so no logic moves (R24, section 1).
+- The design bench loop stands twice in the simulation include, once at each size (R24, section 3).
+- ``scripts/cell_spread.py``, a hand-run analysis of the crossbar's spread, stops on the top and
+  misreads the slice's row area (R24, section 4).
+
+2.5 Make targets
 ~~~~~~~~~~~~~~~~
 
 The targets of release 2.2 replace the per-revision names of earlier releases as below. ``make

@@ -168,6 +168,12 @@ R23     nbms_top      grade release       +59.8      0         +12.4     0      
 R23     all           grade checks        +63.0      0         +8.1      n/a       n/a        n/a           all pass
 R23     all           make release        n/a        n/a       n/a       n/a       n/a        n/a           ten PASS, five
                                                                                                             FAIL at pending
+R24     all           one flow, rebuilds  n/a        n/a       n/a       n/a       n/a        n/a           DEF, GDS equal
+                                                                                                            R23's
+R24     all           own checks          +24.1      0         +3.2      n/a       n/a        n/a           all pass
+R24     all           make signoff        n/a        n/a       n/a       n/a       n/a        n/a           verdicts of R23
+R24     all           make release        n/a        n/a       n/a       n/a       n/a        n/a           14 of 15 given,
+                                                                                                            each R23's
 ======  ============  ==================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

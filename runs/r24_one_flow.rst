@@ -98,7 +98,9 @@ Revision and level              DEF                 GDS                 Against 
 ==============================  ==================  ==================  =====================
 
 The six ECO change lists (``build/LEVEL/REVISION/6_final.changes``) were byte-identical to those of
-the build of R23 at every commit above. The rebuilds took 3 min 6 s to 6 min 35 s each with two or
+the build of R23 at every commit above. cf8101b and 77dcbac change no input of a layout stage (the
+floorplan targets and the shift-mode judge only read the databases) and were not built on their own;
+the release commit 852eba7, which holds them, was built from a clean clone in section 5. The rebuilds took 3 min 6 s to 6 min 35 s each with two or
 three jobs of four threads.
 
 3 Size and repeated code
@@ -195,17 +197,132 @@ in cells on the slice; it is run by hand for the crossbar only and is no part of
 5 Release run
 =============
 
-A fresh clone of the release commit 852eba7, with an empty build folder, runs the steps below one
-after another, with four layout threads. The first step builds every layout and view target that
-``make signoff`` needs, three at a time (``make -j3``), so that ``make signoff`` finds every
-database up to date and runs the sign-off configurations one at a time.
+A clean clone of the release commit 852eba7, with an empty build folder, ran the steps below with
+four layout threads. The first step built every layout and view target that ``make signoff``
+needs, three at a time (``make -j3``), so that ``make signoff`` found every database up to date and
+ran the sign-off configurations one at a time. ``make release`` started once the fifteen
+configurations of ``make signoff`` had ended, beside its own checks for their last 23 minutes, so
+that the run would end inside the working session; no sign-off run overlapped another, and the own
+checks write only under ``build/checks`` and the hold diagnosis's scratch folders. ``make views``
+ran after both.
+
+A first start of the run built the layouts (4 min 29 s) and ran ``make signoff
+SIGNOFF_FLAGS=--record`` (130 min 52 s, every own check passing, the fifteen verdicts of R23). Its
+``make release`` had given the first seven verdicts, each R23's, when the machine was shut down 39
+minutes in, which ended the run and took its build folder. The run below started again with an
+empty build folder; its figures are its own, but for the comparison of the ECO change lists with
+R23's noted below.
 
 ====================================================  =============  ====================================
 Step                                                  Time           Result
 ====================================================  =============  ====================================
-``make -j3`` of every layout and view target that     4 min 29 s     five revisions built from synthesis
+``make -j3`` of every layout and view target that     5 min 16 s     five revisions built from synthesis
 ``make signoff`` needs                                               to GDS and views
+``make signoff SIGNOFF_FLAGS=--record``               203 min 16 s   fifteen configurations (about 137
+                                                                     min) and the own checks and
+                                                                     analyses of every revision (about
+                                                                     66 min), all passing
+``make release``                                      running        14 of fifteen verdicts after
+                                                                     157 min, each R23's
+``make views``                                        not run        waits for ``make release``
 ====================================================  =============  ====================================
 
-Every routed DEF and GDS of the clone equals the table of section 2, and the six ECO change lists
-equal R23's.
+Every routed DEF and GDS of the clone equals the table of section 2. The six ECO change lists were
+compared with R23's byte for byte in the first start and were equal. R23's build went with the
+machine, so this run's lists are compared through the ECO change check, whose figures are R23's
+(0 instances at every level of ``eco`` and at the 1.10 GHz top, 2.86% of the slice's and 0.60% of
+the crossbar's at 1.10 GHz), and their hashes are recorded here for later runs (SHA-256, first 16
+hex digits):
+
+==============================  ==================  ======
+ECO change list                 SHA-256             Lines
+==============================  ==================  ======
+``eco`` each level              e3b0c44298fc1c14    0
+``eco110`` ``nbms_slice``       62a5d502ed6e0742    256
+``eco110`` ``nbms_xbar``        c47b191e3b9c1c1c    143
+``eco110`` ``nbms_top``         e3b0c44298fc1c14    0
+==============================  ==================  ======
+
+``make signoff`` rebuilt no layout stage; the only layout runs were the hold diagnosis's scratch
+runs, which ``make checks`` makes. Its ``--record`` left ``runs/signoff.csv`` unchanged. The
+sign-off configurations took about 137 minutes here against about 95 in the first start, on the
+same files and thread count; the cause was not looked into.
+
+The fifteen verdict lines of ``make signoff`` are R23's, line for line (compared with ``diff``):
+
+.. code-block:: text
+
+   SIGNOFF PASS nbms_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nbms_xbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nbms_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN nbms_slice_eco (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN nbms_xbar_eco (not signed off): 27 passed; open: frozen; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN nbms_top_eco (not signed off): 28 passed; open: frozen, levels; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS nbms_slice_eco110: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN nbms_xbar_eco110 (not signed off): 26 passed; open: slack, goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN nbms_top_eco110 (not signed off): 28 passed; open: frozen, levels; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS nbms_slice_recovered: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nbms_xbar_recovered: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nbms_top_recovered: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS nbms_slice_grade110: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nbms_xbar_grade110: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nbms_top_grade110: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four frozen ``tool:`` rows were tried again with signoff 1.6d and still stop with
+``frozen.start is the final layout itself``; ``make eco-changes`` counts 0 instances changed at
+each of those levels.
+
+``make checks`` ran 57 checks with a verdict, every one passing, and the analyses. Some lines:
+
+.. code-block:: text
+
+   PASS flat timing: 6_final, 4 sessions, worst setup 62.7 ps (func slow), worst hold 3.2 ps (shift fast)
+   PASS flat timing: eco/6_final, 4 sessions, worst setup 40.7 ps (func slow), worst hold 3.2 ps (shift fast)
+   PASS flat timing: eco110/6_final, 4 sessions, worst setup 24.1 ps (func slow), worst hold 3.9 ps (shift fast)
+   PASS flat timing: recovered/6_final, 4 sessions, worst setup 53.2 ps (func slow), worst hold 8.0 ps (func fast)
+   PASS flat timing: grade110/6_final, 4 sessions, worst setup 63.0 ps (func slow), worst hold 8.1 ps (func fast)
+   PASS eco changes: nbms_slice: 256 of 8954 instances changed (2.86%), 0 added, 0 removed, 251 resized, 5 moved; limit 3.0%
+   PASS eco changes: nbms_xbar: 143 of 23856 instances changed (0.60%), 7 added, 0 removed, 136 resized, 0 moved; limit 3.0%
+   PASS sram power: 6 SRAMs, least counted 3.095 mW against 3.0, shortfall to cover fakeram_256x128 0.000 mW, fakeram_256x64 0.000 mW
+   grade110: least flat slack 20.0 ps over 2665 endpoints, least own slack 11.2 ps
+   reset hold: shift fast 32.5 ps into the synchronizer, 32.5 ps at worst (u_core_rst_sync.stage1_q$_DFF_P_/D)
+   gates: build/nbms_xbar/grade110/4_cts.odb: worst enable setup 46.0 ps at u_queue.g_entry[2].u_gate.u_icg_13, best 61.5 ps
+   nbms_top core_clk: layout, extracted u_conv.g_d_pair[0].addr_q[0]$_DFF_P_/CLK at 425.9 ps (+0.1)
+
+The floorplan targets passed at every level of the base and the grade, the top's included
+(``targets: all met``). The hold census gave 12,041 buffers for the base, 5,597 for the recovered
+layout and 6,310 for the grade, as before.
+
+``make release`` was still running when this record was written, 157 minutes in, and had given
+14 of the fifteen verdicts, each R23's line for line (compared with ``diff``); the rest of the
+release run and ``make views`` are not recorded here:
+
+.. code-block:: text
+
+   release: SIGNOFF PASS nbms_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: SIGNOFF FAIL nbms_slice_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_xbar_eco (not signed off): 28 passed; failed: frozen; not applicable: macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_top_eco (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_eco110: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_xbar_eco110 (not signed off): 27 passed; failed: slack, goals; not applicable: macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF FAIL nbms_top_eco110 (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_recovered: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar_recovered: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top_recovered: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: SIGNOFF PASS nbms_slice_grade110: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_xbar_grade110: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+6 Not run
+=========
+
+- CI ran on a fresh clone of 852eba7 with an empty HOME, beside ``make release`` (9 min 50 s,
+  passed); it was not run on the commit that records this run, which changes only the records, the
+  README's status lines and the release notes.
+- The check cases (``make check-cases``) ran on the working build (section 4), not in the release
+  clone.
+- The hold diagnosis's scratch files were not compared with R19's (section 1).
+- ``scripts/cell_spread.py`` was not run (section 4).
+- The first start's signoff and release logs went with its build folder; only the figures written
+  into this record while it ran remain (section 5).

@@ -59,8 +59,8 @@ kept as released.
 
 ## Status
 
-Ten configurations are signed off, with SIGNOFF PASS at the release bars in R23 and every own
-check passing: the three levels of `base`, `recovered` and `grade110`, and `nbms_slice_eco110`. The
+Ten configurations are signed off, with SIGNOFF PASS at the release bars in R23 (R24 repeats it, see its record) and
+every own check passing: the three levels of `base`, `recovered` and `grade110`, and `nbms_slice_eco110`. The
 hand-off views of every revision and level are built and checked by `make views`.
 
 The five other configurations fail only at the rows of `signoff/pending`, which are the open items.
@@ -124,4 +124,4 @@ checks passing, is sign-off. The main make targets are below.
 
 ## Source of the figures
 
-Figures from release 2.1 (commit 1cb170e), run R23, and the runs named in each row.
+Figures from the runs named in each row. Release 2.2 (commit 852eba7) and its release run R24 rebuilt every layout byte-identical to R23 and gave the same sign-off verdicts and check figures; its `make release` had repeated 14 of the fifteen release verdicts when the figures were written.
