@@ -124,4 +124,4 @@ checks passing, is sign-off. The main make targets are below.
 
 ## Source of the figures
 
-Figures from the runs named in each row. Release 2.2 (commit 852eba7) and its release run R24 rebuilt every layout byte-identical to R23 and gave the same sign-off verdicts and check figures; its `make release` had repeated 14 of the fifteen release verdicts when the figures were written.
+Figures from the runs named in each row. Release 2.2 (commit 852eba7) and its release run R24 rebuilt every layout byte-identical to R23 and gave the same sign-off verdicts and check figures, and 14 of 15 release verdicts so far.
