@@ -172,8 +172,8 @@ R24     all           one flow, rebuilds  n/a        n/a       n/a       n/a    
                                                                                                             R23's
 R24     all           own checks          +24.1      0         +3.2      n/a       n/a        n/a           all pass
 R24     all           make signoff        n/a        n/a       n/a       n/a       n/a        n/a           verdicts of R23
-R24     all           make release        n/a        n/a       n/a       n/a       n/a        n/a           14 of 15 given,
-                                                                                                            each R23's
+R24     all           make release        n/a        n/a       n/a       n/a       n/a        n/a           ten PASS, five
+                                                                                                            FAIL at pending
 ======  ============  ==================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

@@ -222,9 +222,9 @@ Step                                                  Time           Result
                                                                      min) and the own checks and
                                                                      analyses of every revision (about
                                                                      66 min), all passing
-``make release``                                      running        14 of fifteen verdicts after
-                                                                     157 min, each R23's
-``make views``                                        not run        waits for ``make release``
+``make release``                                      168 min 53 s   ten SIGNOFF PASS, five FAIL at
+                                                                     their pending rows
+``make views``                                        running        not recorded here
 ====================================================  =============  ====================================
 
 Every routed DEF and GDS of the clone equals the table of section 2. The six ECO change lists were
@@ -293,9 +293,8 @@ The floorplan targets passed at every level of the base and the grade, the top's
 (``targets: all met``). The hold census gave 12,041 buffers for the base, 5,597 for the recovered
 layout and 6,310 for the grade, as before.
 
-``make release`` was still running when this record was written, 157 minutes in, and had given
-14 of the fifteen verdicts, each R23's line for line (compared with ``diff``); the rest of the
-release run and ``make views`` are not recorded here:
+``make release`` gave fifteen verdicts, each R23's line for line (compared with ``diff``), and
+failed, as it must while ``signoff/pending`` has rows:
 
 .. code-block:: text
 
@@ -313,6 +312,10 @@ release run and ``make views`` are not recorded here:
    release: SIGNOFF PASS nbms_top_recovered: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    release: SIGNOFF PASS nbms_slice_grade110: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    release: SIGNOFF PASS nbms_xbar_grade110: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS nbms_top_grade110: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release: not every configuration is signed off at the release bars
+
+``make views`` was still running when this record was written, and its result is not recorded.
 
 6 Not run
 =========

@@ -59,7 +59,7 @@ kept as released.
 
 ## Status
 
-Ten configurations are signed off, with SIGNOFF PASS at the release bars in R23 (R24 repeats it, see its record) and
+Ten configurations are signed off, with SIGNOFF PASS at the release bars in R24 (as in R23) and
 every own check passing: the three levels of `base`, `recovered` and `grade110`, and `nbms_slice_eco110`. The
 hand-off views of every revision and level are built and checked by `make views`.
 
@@ -124,4 +124,4 @@ checks passing, is sign-off. The main make targets are below.
 
 ## Source of the figures
 
-Figures from the runs named in each row. Release 2.2 (commit 852eba7) and its release run R24 rebuilt every layout byte-identical to R23 and gave the same sign-off verdicts and check figures, and 14 of 15 release verdicts so far.
+Figures from the runs named in each row. Release 2.2 (commit 852eba7) and its release run R24 rebuilt every layout byte-identical to R23 and gave the same verdicts and check figures.
