@@ -53,7 +53,7 @@ and why, and the release run.
 
 The release is commit 852eba7. Its release run (R24) took a clean clone with an empty build folder
 through the layouts (5 min 16 s), ``make signoff SIGNOFF_FLAGS=--record`` (203 min 16 s, every own
-check passing), ``make release`` (168 min 53 s) and ``make views`` (still running when this was written). Every routed DEF and GDS of
+check passing), ``make release`` (168 min 53 s) and ``make views`` (1 min 42 s, 165 files in 15 sets). Every routed DEF and GDS of
 the five revisions, and the ECO change lists, are byte-identical to R23's, and the fifteen verdicts
 are R23's: SIGNOFF PASS at the release bars for the three levels of ``base``, ``recovered`` and
 ``grade110`` and for ``nbms_slice_eco110``, and the five others fail only at their rows of

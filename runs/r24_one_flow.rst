@@ -224,7 +224,8 @@ Step                                                  Time           Result
                                                                      66 min), all passing
 ``make release``                                      168 min 53 s   ten SIGNOFF PASS, five FAIL at
                                                                      their pending rows
-``make views``                                        running        not recorded here
+``make views``                                        1 min 42 s     165 files in 15 sets, check
+                                                                     passed
 ====================================================  =============  ====================================
 
 Every routed DEF and GDS of the clone equals the table of section 2. The six ECO change lists were
@@ -315,7 +316,13 @@ failed, as it must while ``signoff/pending`` has rows:
    release: SIGNOFF PASS nbms_top_grade110: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    release: not every configuration is signed off at the release bars
 
-``make views`` was still running when this record was written, and its result is not recorded.
+``make views`` wrote the views of the five revisions and checked them:
+
+.. code-block:: text
+
+   SDC func  core_clk 909.09 ps, fabric_clk 4000.00 ps; sources /opt/signoff/sdc.tcl
+   SDC shift core_clk 10000.00 ps, fabric_clk 10000.00 ps; sources /opt/signoff/sdc.tcl
+   PASS views: 15 sets of views, 165 files
 
 6 Not run
 =========
