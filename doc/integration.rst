@@ -164,7 +164,8 @@ The constraints follow these rules.
 * ``core_rst_n`` is an asynchronous input, bounded in the same way into the reset synchronizer and
   through the gate on the ready and valid outputs.
 * ``ahb_hresetn`` is an ordinary ``fabric_clk`` input with the 2.0 ns budget.
-* Mode func sets ``scan_en`` and ``test_mode`` to 0 by case analysis, and mode shift sets both to 1.
+* Mode func sets ``scan_en`` and ``test_mode`` to 0 by case analysis. Mode shift sets ``test_mode``
+  to 1 by case analysis and times ``scan_en`` as an input on both clocks.
 * Each exception carries a comment that gives its reason.
 
 For the crossing check the request, the acknowledge and the status bits are synchronizers, the
@@ -304,6 +305,7 @@ The SoC must keep to these rules.
 * The sixteen decoder ready bits are one signal, and the decoder expects no per-port ready.
 * Reads in flight at a core reset get no response, and the decoder drops them.
 * ``core_clk`` runs during a core reset, and ``fabric_clk`` during a fabric reset.
+* ``core_clk`` and ``fabric_clk`` run without stopping while the block is in use.
 * The AHB-Lite master uses word transfers only, and holds HTRANS at IDLE during ``ahb_hresetn``.
 * Software writes a command only while STATUS.CMD_PENDING and STATUS.CORE_RESET are both 0.
 * After power-up or a core reset, CLEAR and a detector pass load the codeword before DECODE.

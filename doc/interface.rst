@@ -182,6 +182,12 @@ DETECT  010          closed         open            after N/2 beats each way and
 DECODE  100          open           closed          after STOP and a drain of every accepted request
 ======  ===========  =============  ==============  ================================================
 
+CLEAR writes one E word address a cycle for 256 cycles from the edge at which it acts, and returns to
+IDLE 265 cycles after that edge. DETECT returns to IDLE at most 20 cycles after the later of its last
+``det_in`` and ``det_out`` beats. DECODE returns to IDLE no earlier than 9 cycles after STOP acts,
+and at most 4 cycles after the later of the last E write of the drain and the edge that loads the
+last response into its port register.
+
 A closed port holds its ready and valid outputs low (``dec_wr_ready``, ``dec_rd_ready``,
 ``dec_rsp_valid``, ``det_in_ready``, ``det_out_valid``). At the end of DECODE, every request that
 handshook before ready fell completes, and every read gets its response, before the phase returns to
@@ -212,7 +218,7 @@ rewrites D.
 
 The register block is an AHB-Lite slave on ``fabric_clk`` with 32-bit registers at byte offsets in
 ``ahb_haddr[11:0]``. Its registers are listed below. Bits not listed read 0, and writes to them are
-ignored except in LENGTH and COMMAND.
+ignored.
 
 +--------+------------+-------------+-------------------------+------------------------------------+
 | Offset | Name       | Access      | Reset                   | Fields                             |
@@ -306,15 +312,17 @@ so no input reaches them in the cycle in which it arrives.
 +--------------------------------------------+----------+-------------+----------------------------+
 
 Only the register's field is taken from a LENGTH or COMMAND write (``ahb_hwdata[13:0]`` and
-``ahb_hwdata[2:0]``), and the bits above it are ignored. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` are high at a rising edge. SEQ is handled as NONSEQ, and HBURST and HPROT are
-ignored. A COMMAND write is refused on CMD_PENDING and CORE_RESET as they stand in its address
-phase. A COMMAND write answered with ERROR never reaches the core and sets no status bit.
+``ahb_hwdata[2:0]``), and the bits above it are ignored. A read in the transfer right after a write
+to the same register returns the written value. A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge. SEQ is handled as NONSEQ, and HBURST
+and HPROT are ignored. A COMMAND write is refused on CMD_PENDING and CORE_RESET as they stand in its
+address phase. A COMMAND write answered with ERROR never reaches the core and sets no status bit.
 
 IRQ_STATUS.DONE is set when the synchronized phase bits go from non-zero to all zero, which happens
 when a phase ends and when a core reset stops a phase. IRQ_STATUS.ERROR is set when any of
 STATUS[11:8] rises as the fabric sees it. An event in the same cycle as a write that clears its bit
-leaves the bit set. ``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE.
+leaves the bit set. ``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, one
+``fabric_clk`` cycle later, since ``irq`` is registered.
 
 -------------------
 9 Decoder interface
@@ -325,14 +333,16 @@ leaves the bit set. ``irq`` is high while a bit is set in both IRQ_STATUS and IR
 
 The decoder has eight write ports and eight read ports. A write message carries a vector, an address
 and a coefficient, and a read request an address and a coefficient. The sixteen ready bits are
-equal, come from a register and do not depend on valid in the same cycle. The batch queue holds
-four batches. At each edge in DECODE, ready for the next cycle is set from the queue's count before
-the edge, counting one more batch whenever ready is high, since a batch may arrive at that edge:
-ready goes low when that count reaches four and the head batch does not leave the queue at the
-edge. With three batches queued and ready high, ready is therefore low for one cycle even when no
-batch arrived. Outside DECODE ready is low. Valid,
-address, vector and coefficient are sampled only at a handshake edge. All requests that handshake at
-one edge form a batch of up to eight writes and eight reads.
+equal, come from a register and do not depend on valid in the same cycle. The batch queue holds four
+batches. At each edge in DECODE, ready for the next cycle is set from the queue's count before the
+edge, counting one more batch whenever ready is high, since a batch may arrive at that edge: ready
+goes low when that count reaches four and the head batch does not leave the queue at the edge. With
+three batches queued and ready high, ready is therefore low for one cycle even when no batch
+arrived. Outside DECODE ready is low. Ready rises at the edge after the one at which DECODE acts (C5
+in the edges of section 12.1.1), so the first batch can handshake at C6. It falls at the edge after
+the one at which STOP acts, so a batch can still handshake at that edge, and that batch completes.
+Valid, address, vector and coefficient are sampled only at a handshake edge. All requests that
+handshake at one edge form a batch of up to eight writes and eight reads.
 
 9.2 Issue order
 ~~~~~~~~~~~~~~~~~~
@@ -450,8 +460,9 @@ L < 0. Bit k of a symbol is its coefficient of x^k.
 A DETECT command latches N from LENGTH. The pass takes N/2 beats on ``det_in``, symbols 0 to N - 1
 in order, and writes their D vectors. ``det_in_ready`` is high from the start of the pass until N/2
 beats have been taken, without a gap. At the same time the pass sends N/2 beats on ``det_out``,
-carrying the E vectors of symbols 0 to N - 1 in order, marginalized to bit LLRs. The delay from the
-start of the pass to the first ``det_out`` beat is not specified. From then ``det_out_valid`` stays
+carrying the E vectors of symbols 0 to N - 1 in order, marginalized to bit LLRs. ``det_in_ready``
+rises at the edge after the one at which DETECT acts (C5 in the edges of section 12.1.1), and
+``det_out_valid`` first rises at the ninth edge after it (C13). From then ``det_out_valid`` stays
 high, holding its data until each handshake, until N/2 beats have been sent, so the beats are
 continuous while ``det_out_ready`` is high.
 
@@ -620,8 +631,8 @@ follows.
 * The fabric samples the acknowledge and the phase bits through a two-flop synchronizer. If no
   ``fabric_clk`` edge falls after C4 and at or before C(n+3), it misses them both, keeps the
   request high, and the command is dropped at R4 as above although the sequencer acted. With a
-  4 ns ``fabric_clk`` and a ``core_clk`` period between 0.8 and 1.0 ns, F1 is W + 4 ns and comes
-  before C6, so this happens only at n = 2, when W + 4 ns comes after C5.
+  4 ns ``fabric_clk`` and a ``core_clk`` period of at least 0.8 ns and below 1.0 ns, F1 is W + 4 ns
+  and comes before C6, so this happens only at n = 2, when W + 4 ns comes after C5.
 * Once the fabric has sampled the acknowledge at F1, it lowers the request at F1 + 8 ns, and the
   core sees the fall at the second ``core_clk`` edge after that. If the sequencer runs again
   (R3) no later than the first ``core_clk`` edge after F1 + 8 ns, the sequencer still sees the
