@@ -399,6 +399,14 @@ case.bench-rule-n3: FORCE
 case.bench-rule-c4: FORCE
 	$(call bench_case,$(CASE_DIR)/bench/rule_c4.patch,+test=command_reset,$(CHECK_DIR)/cases/bench-rule-c4)
 
+# The register block takes DONE from the phase bits alone
+case.bench-done-level: FORCE
+	$(call bench_case,$(CASE_DIR)/bench/done_level_only.patch,+test=irq_events,$(CHECK_DIR)/cases/bench-done-level)
+
+# The register block takes ERROR from the sticky bits alone
+case.bench-error-level: FORCE
+	$(call bench_case,$(CASE_DIR)/bench/error_level_only.patch,+test=irq_events,$(CHECK_DIR)/cases/bench-error-level)
+
 # ----------------------------------------------------------------------------
 # ECO headroom at freeze
 # ----------------------------------------------------------------------------
