@@ -259,7 +259,8 @@ revision_check_targets = $(foreach check,$(CHECKS_$(1)),$(if $(filter $(check),$
 CHECKS      := reset-states $(foreach revision,$(REVISIONS),$(call revision_check_targets,$(revision))) port-needs
 CHECK_CASES := case.scan-gated case.scan-forked case.reset-unreset case.flat-tight case.clocks-placed \
                case.layout-tight case.sram-short case.eco-replaced case.macro-moved case.notch-cell \
-               case.bench-seq-late case.bench-rule-n3 case.bench-rule-c4
+               case.bench-seq-late case.bench-rule-n3 case.bench-rule-c4 case.bench-done-level \
+               case.bench-error-level
 
 .PHONY: checks check-cases reset-states $(REVISIONS:%=checks.%) $(CHECK_NAMES)
 

@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=errors",
       "+test=command_status",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=irq_events"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,8 +11,8 @@ Sylph-NBMS design review
 The plan was reviewed before design work by independent readings that had only the requirements and
 the plan, and it was then revised as the table below shows. A second reading of the plan after RTL
 freeze gave findings DR-14 to DR-16. DR-17 came from the sign-off runs at 909.09 ps of release 1.1
-(R14, R16). Findings RL-1 to RL-8, on the recovered layout, and GR-1 to GR-5, on the 1.10 GHz
-grade, are listed in the last two sections. Bench runs are named by their ``+test`` argument, the
+(R14, R16). Findings RL-1 to RL-8, on the recovered layout, GR-1 to GR-5, on the 1.10 GHz grade,
+and IE-1 to IE-6, on the interrupt events of release 2.3, are listed in the last three sections. Bench runs are named by their ``+test`` argument, the
 protocol models run with ``make model``, and run records are kept under ``runs/``.
 
 +---------+-------------------------+----------+-------------------------+-------------------------+
@@ -331,3 +331,66 @@ exactly one gate of its own entry, with the RTL's enable and ``scan_en``.
 |         | driving up to 21 gates. |          | 45.8 ps after the tree. |                         |
 +---------+-------------------------+----------+-------------------------+-------------------------+
 
+Interrupt events
+================
+
+The change that carries phase ends and error settings to the register block as toggles (interface
+specification, sections 8 and 11) was read against the RTL, the specification and the requirements,
+independently of its writer, with probes of its own in simulation, and the bench's new run was
+written from the specification by another hand. The findings and their coverage are listed below.
+
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| Finding | Failing case            | Severity | Fix, or reason for none | Covered by                  |
++=========+=========================+==========+=========================+=============================+
+| IE-1    | One error toggle for    | high     | ERR_COEF and ERR_ADDR   | ``irq_events`` run (two     |
+|         | all four sticky bits:   |          | have a toggle each.     | bits against CLEAR_ERRORS), |
+|         | with ERR_ADDR at 1,     |          | ERR_CMD and CMD_DROPPED | R25                         |
+|         | CLEAR_ERRORS at C4, a   |          | have none, since each   |                             |
+|         | request at C0 set       |          | stays 0 for a command   |                             |
+|         | ERR_COEF from 0 at C3   |          | handshake or a core     |                             |
+|         | and one at C1 set       |          | reset before it is set, |                             |
+|         | ERR_ADDR at C4. The     |          | which the fabric always |                             |
+|         | toggle flipped twice in |          | samples.                |                             |
+|         | one cycle, ERR_ADDR     |          |                         |                             |
+|         | never read 0, and no    |          |                         |                             |
+|         | ERROR came (0 of 40     |          |                         |                             |
+|         | phases).                |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| IE-2    | The twelve runs of the  | medium   | The ``irq_events`` run: | ``irq_events`` run, and the |
+|         | bench never raised DONE |          | DECODE acting around    | check cases                 |
+|         | or ERROR from a toggle  |          | the end of CLEAR, and   | ``case.bench-done-level``   |
+|         | alone, so the new logic |          | ERR_COEF, ERR_ADDR and  | and                         |
+|         | was untested.           |          | both against            | ``case.bench-error-level``  |
+|         |                         |          | CLEAR_ERRORS.           |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| IE-3    | The change edits the    | high     | The partitions' RTL is  | R25 (every partition DEF    |
+|         | RTL that the late       |          | unchanged and their     | and GDS equal to R24's, the |
+|         | change froze, and the   |          | databases rebuild       | tops laid out again and     |
+|         | ECO revisions start     |          | byte-identical. The top | signed off)                 |
+|         | from frozen tops that   |          | of every revision is    |                             |
+|         | hold no toggle.         |          | laid out again from the |                             |
+|         |                         |          | changed RTL, and the    |                             |
+|         |                         |          | ECO revisions start     |                             |
+|         |                         |          | from the new base top.  |                             |
+|         |                         |          | Plan section 12.1 says  |                             |
+|         |                         |          | so.                     |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| IE-4    | An error that sets its  | low      | As before the change.   | interface specification,    |
+|         | bit at C(n+2) or just   |          | Section 12.1.2 states   | section 12.1.2              |
+|         | before a core reset     |          | that such an error      |                             |
+|         | raised ERROR in only    |          | raises ERROR only if a  |                             |
+|         | part of the trials, and |          | fabric edge samples the |                             |
+|         | the specification did   |          | bit set first.          |                             |
+|         | not say so.             |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| IE-5    | The endpoint counts of  | low      | Counted again from the  | plan section 5.1, R25       |
+|         | the crossing exceptions |          | sign-off run of the new |                             |
+|         | were those of the old   |          | top.                    |                             |
+|         | synchronizer.           |          |                         |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+
+| IE-6    | A command that acts at  | low      | Section 7 now states    | ``irq_events`` run (DECODE  |
+|         | the edge at which a     |          | that such a command     | at offset 0 is refused)     |
+|         | phase returns to IDLE   |          | finds the phase, so a   |                             |
+|         | had no stated outcome.  |          | CLEAR, DETECT or DECODE |                             |
+|         |                         |          | there is refused.       |                             |
++---------+-------------------------+----------+-------------------------+-----------------------------+

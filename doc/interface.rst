@@ -188,6 +188,9 @@ IDLE 265 cycles after that edge. DETECT returns to IDLE at most 20 cycles after 
 and at most 4 cycles after the later of the last E write of the drain and the edge that loads the
 last response into its port register.
 
+A command that acts at the edge at which a phase returns to IDLE still finds that phase, and is
+handled as in it, so a CLEAR, DETECT or DECODE there is refused with ERR_CMD.
+
 A closed port holds its ready and valid outputs low (``dec_wr_ready``, ``dec_rd_ready``,
 ``dec_rsp_valid``, ``det_in_ready``, ``det_out_valid``). At the end of DECODE, every request that
 handshook before ready fell completes, and every read gets its response, before the phase returns to
@@ -318,11 +321,24 @@ to the same register returns the written value. A transfer is taken when ``ahb_h
 and HPROT are ignored. A COMMAND write is refused on CMD_PENDING and CORE_RESET as they stand in its
 address phase. A COMMAND write answered with ERROR never reaches the core and sets no status bit.
 
-IRQ_STATUS.DONE is set when the synchronized phase bits go from non-zero to all zero, which happens
-when a phase ends and when a core reset stops a phase. IRQ_STATUS.ERROR is set when any of
-STATUS[11:8] rises as the fabric sees it. An event in the same cycle as a write that clears its bit
-leaves the bit set. ``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, one
-``fabric_clk`` cycle later, since ``irq`` is registered.
+IRQ_STATUS.DONE is set when a phase ends and when a core reset stops a phase. IRQ_STATUS.ERROR is
+set when the core sets one of the sticky bits STATUS[11:8] from 0, or sets one in the cycle in which
+CLEAR_ERRORS acts. A bit that is already 1 and is set again raises no ERROR. The register block
+takes these events from the synchronized status and from three toggles that cross with it through
+the same synchronizer. The core flips the done toggle at the end of every phase, and a toggle of
+ERR_COEF and one of ERR_ADDR at every setting of that bit as above. DONE is set when the phase bits
+go from non-zero to all zero as the fabric sees them, or when the done toggle differs from its value
+one ``fabric_clk`` cycle earlier. ERROR is set when any of STATUS[11:8] rises as the fabric sees it,
+or when either error toggle differs in the same way. A phase that the next one follows within one
+``fabric_clk`` cycle, and an ERR_COEF or ERR_ADDR that CLEAR_ERRORS clears and a request sets again
+within one cycle, therefore still raise their interrupt. ERR_CMD and CMD_DROPPED have no toggle,
+since each stays 0 for at least a command handshake or a core reset before the core sets it, and the
+fabric always sees that. A change of a toggle is not taken while the fabric sees CORE_RESET at 1,
+since the core's reset returns the toggles to 0 (section 12.1), nor at the first ``fabric_clk``
+edge after a fabric reset (section 12.2). In hardware the toggle and the level of one event may be
+sampled one edge apart, and the bit is then set at two successive edges. An event in the same cycle
+as a write that clears its bit leaves the bit set. ``irq`` is high while a bit is set in both
+IRQ_STATUS and IRQ_ENABLE, one ``fabric_clk`` cycle later, since ``irq`` is registered.
 
 -------------------
 9 Decoder interface
@@ -544,6 +560,14 @@ An erroneous read returns no earlier than 9 edges after its handshake. How an er
 affects the issue timing of other requests in its lane is not specified, but it changes no other
 request's value or order.
 
+ERR_COEF and ERR_ADDR are set at the third ``core_clk`` edge after the handshake of the erroneous
+request. An error that sets its bit at the edge at which CLEAR_ERRORS acts (C4 in the edges of
+section 12.1.1) is ordered after the clear, so the bit stays 1 and IRQ_STATUS.ERROR is set. A
+request that handshakes at C0 or earlier sets its bit no later than C3, and CLEAR_ERRORS clears it.
+ERR_CMD is set at the edge at which the refused command acts (C4), and CMD_DROPPED at R4 (section
+12.1.1). In hardware CLEAR_ERRORS may act one edge earlier or later (section 12.1.1), and the
+boundary between C0 and C1 moves with it.
+
 ---------
 12 Resets
 ---------
@@ -690,7 +714,9 @@ comes close to that edge.
 
 * CORE_RESET reads 1 from the read that follows C(n+2) by that rule, and 0 from the read that
   follows R2.
-* The sticky error bits read 0 from the read that follows C(n+3).
+* The sticky error bits read 0 from the read that follows C(n+3). A bit that the core sets at
+  C(n+2) or shortly before raises IRQ_STATUS.ERROR only if a ``fabric_clk`` edge samples it set
+  before the reset clears it at C(n+3).
 * A dropped command sets CMD_DROPPED at R4, two ``core_clk`` cycles after R2, so the first read of
   CORE_RESET as 0 may still return CMD_DROPPED as 0; the next read returns it as 1. CMD_PENDING
   falls only after the acknowledge of R4 has crossed to the fabric and back, so a read that returns
@@ -742,9 +768,11 @@ or later
 In hardware each of these may move by one read, where the acknowledge moves close to a
 ``fabric_clk`` edge. The sticky error bits are not cleared, and STATUS reads the core's bits by the
 rule of section 12.1.2, as before the reset. The history of the error bits returns to ones at a
-reset edge, so IRQ_STATUS.ERROR is set only by a bit of STATUS[11:8] that the first transfer after
-the reset (address phase ending at Y + 4 ns) reads as 0 and a later one reads as 1. A bit that the
-first transfer already reads as 1 raises none, even if the core set it shortly before the reset.
+reset edge, and the change of a toggle is not taken at the first edge after it (Y + 4 ns), so
+IRQ_STATUS.ERROR is set only by a setting of a sticky bit that the core makes after the status that
+the first transfer after the reset (address phase ending at Y + 4 ns) reads. A bit that this
+transfer already reads as 1 raises none, even if the core set it shortly before the reset, unless
+CLEAR_ERRORS later clears it and an error sets it again.
 
 The transfer whose address phase is at the first rising edge with ``ahb_hresetn`` high is served. A
 LENGTH write there, read back, returns the written value.

@@ -173,7 +173,10 @@ Setup is closed at SS, 0.63 V and 100 C, and hold at the slow and the fast corne
 Commands cross from the fabric to the core by a four-phase handshake. The fabric holds the command
 code and the length while its request is high, and the core takes them once its two-flop
 synchronizer shows the request. Status returns through two-flop synchronizers of values that the
-core holds, which are the phase, the four sticky error bits, core-in-reset and the acknowledge.
+core holds, which are the phase, the four sticky error bits, core-in-reset and the acknowledge, and
+two event toggles. The core flips one at every phase end and the other at every setting of a sticky
+bit, so the register block raises DONE and ERROR for an event even where the level that shows it
+lasts less than one ``fabric_clk`` cycle.
 
 The core reset ``core_rst_n`` is asynchronous at the pin, and both of its edges pass through
 ``nbms_reset_sync``, two flops on ``core_clk`` without a reset of their own. The synchronizer output
@@ -734,8 +737,11 @@ Measured figures are in the run records under ``runs/``.
 
 The RTL was frozen at commit 80d9ee5, after the first routed databases and sign-off runs of every
 level (R03 to R05). A second reading of the plan then changed the core reset synchronizer (DR-14,
-commit 1235825), which is the only RTL change since, and is in every later figure. The outlines were
-set at RTL freeze and are listed below, as laid out in those runs.
+commit 1235825). Release 2.3 changed the sequencer and the register block, which carry phase ends
+and error settings to the fabric as toggles (section 5 and finding IE-1 of the design review). That
+change is in the top alone: the top of every revision was laid out again from it, and the partitions'
+RTL and databases are those of the earlier runs (R25). The outlines were set at RTL freeze and are
+listed below, as laid out in those runs.
 
 ==========  ===================  ===============  ===============  =====================
 Level       Die (um)             Die area (um2)   Core area (um2)  Endpoints under 37 ps

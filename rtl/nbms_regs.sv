@@ -35,6 +35,9 @@ module nbms_regs
   input  logic               status_err_addr,
   input  logic               status_err_cmd,
   input  logic               status_cmd_dropped,
+  input  logic               status_done_toggle,
+  input  logic               status_coef_toggle,
+  input  logic               status_addr_toggle,
   input  logic               core_rst_n
 );
 
@@ -63,16 +66,18 @@ module nbms_regs
   logic       ack_sync;
   logic [2:0] phase_sync;
   logic [3:0] err_sync;
+  logic [2:0] toggle_sync;
   logic       core_rst_n_sync;
   logic       core_reset;
 
   nbms_sync #(
-    .WIDTH (9)
+    .WIDTH (12)
   ) u_status_sync (
     .clk      (fabric_clk),
     .async_in ({cmd_ack, status_phase, status_cmd_dropped, status_err_cmd,
-                status_err_addr, status_err_coef, core_rst_n}),
-    .sync_out ({ack_sync, phase_sync, err_sync, core_rst_n_sync})
+                status_err_addr, status_err_coef, status_addr_toggle, status_coef_toggle,
+                status_done_toggle, core_rst_n}),
+    .sync_out ({ack_sync, phase_sync, err_sync, toggle_sync, core_rst_n_sync})
   );
 
   assign core_reset = ~core_rst_n_sync;
@@ -242,13 +247,18 @@ module nbms_regs
   logic [1:0] irq_status_next;
   logic [2:0] phase_prev_q;
   logic [3:0] err_prev_q;
+  logic [2:0] toggle_prev_q;
+  logic       toggle_armed_q;
+  logic [2:0] toggle_flipped;
   logic       phase_ended;
   logic       error_rose;
   logic [1:0] irq_clear;
   logic       irq_q;
 
-  assign phase_ended = (phase_prev_q != '0) & (phase_sync == '0);
-  assign error_rose  = |(err_sync & ~err_prev_q);
+  assign toggle_flipped = (toggle_sync ^ toggle_prev_q) & {3{toggle_armed_q & ~core_reset}};
+
+  assign phase_ended = ((phase_prev_q != '0) & (phase_sync == '0)) | toggle_flipped[0];
+  assign error_rose  = |(err_sync & ~err_prev_q) | |toggle_flipped[2:1];
   assign irq_clear   = (write_ok & (dp_reg_q == REG_IRQ_STATUS)) ? ahb_hwdata[1:0] : 2'b00;
 
   assign irq_enable_next = (write_ok & (dp_reg_q == REG_IRQ_ENABLE)) ? ahb_hwdata[1:0] : irq_enable_q;
@@ -264,6 +274,25 @@ module nbms_regs
       phase_prev_q <= phase_sync;
       err_prev_q   <= err_sync;
     end
+  end
+
+  // The core's toggles return to 0 one core_clk edge after the reset that
+  // reaches this block, so their history is held at 0 while the core is in
+  // reset and a flip seen then is not taken. A phase that the reset stops still raises
+  // DONE by its phase bits. After a fabric reset, the first sample only
+  // starts the history, as it does for the error bits.
+  always_ff @(posedge fabric_clk) begin
+    if (core_reset)
+      toggle_prev_q <= '0;
+    else
+      toggle_prev_q <= toggle_sync;
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!ahb_hresetn)
+      toggle_armed_q <= 1'b0;
+    else
+      toggle_armed_q <= 1'b1;
   end
 
   always_ff @(posedge fabric_clk) begin

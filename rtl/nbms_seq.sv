@@ -21,6 +21,9 @@ module nbms_seq
   output logic               status_err_addr,
   output logic               status_err_cmd,
   output logic               status_cmd_dropped,
+  output logic               status_done_toggle,
+  output logic               status_coef_toggle,
+  output logic               status_addr_toggle,
 
   // Slices
   output logic               ctl_clear_valid,
@@ -138,6 +141,7 @@ module nbms_seq
   logic [3:0]       drain_count_q;
   logic             idle_q;
   logic             clear_last;
+  logic             done_toggle_q;
 
   assign clear_last = clear_valid_q & (clear_word_q == 8'hff);
 
@@ -158,6 +162,7 @@ module nbms_seq
       decode_q      <= 1'b0;
       draining_q    <= 1'b0;
       drain_count_q <= '0;
+      done_toggle_q <= 1'b0;
     end else begin
       start_q <= run_detect;
 
@@ -191,8 +196,9 @@ module nbms_seq
         if (drain_count_q != '0)
           drain_count_q <= drain_count_q - 1'b1;
         else if (~phase_q[PHASE_DECODE] | idle_q) begin
-          draining_q <= 1'b0;
-          phase_q    <= '0;
+          draining_q    <= 1'b0;
+          phase_q       <= '0;
+          done_toggle_q <= ~done_toggle_q;
         end
       end
       if (run_stop)
@@ -231,6 +237,30 @@ module nbms_seq
   end
 
   // --------------------------------------------------------------------------
+  // Event toggles
+  // --------------------------------------------------------------------------
+
+  // The idle phase after a phase end, and ERR_COEF or ERR_ADDR at 0 between
+  // CLEAR_ERRORS and a request that sets it again, can be shorter than a
+  // fabric_clk cycle, so the phase end (above) and every setting of these two
+  // bits also flip a toggle of their own. A bit already set is not set again,
+  // except in the cycle in which CLEAR_ERRORS clears it. ERR_CMD and
+  // CMD_DROPPED need none: each stays 0 for at least a command handshake or
+  // a core reset before it is set.
+  logic coef_toggle_q;
+  logic addr_toggle_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      coef_toggle_q <= 1'b0;
+      addr_toggle_q <= 1'b0;
+    end else begin
+      coef_toggle_q <= coef_toggle_q ^ (err_coef_pulse_q & (~err_coef_q | run_clear_errors));
+      addr_toggle_q <= addr_toggle_q ^ (err_addr_pulse_q & (~err_addr_q | run_clear_errors));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
 
@@ -240,6 +270,9 @@ module nbms_seq
   assign status_err_addr    = err_addr_q;
   assign status_err_cmd     = err_cmd_q;
   assign status_cmd_dropped = cmd_dropped_q;
+  assign status_done_toggle = done_toggle_q;
+  assign status_coef_toggle = coef_toggle_q;
+  assign status_addr_toggle = addr_toggle_q;
   assign ctl_clear_valid    = clear_valid_q;
   assign ctl_clear_word     = clear_word_q;
   assign conv_start         = start_q;

@@ -119,6 +119,9 @@ module nbms_top
   logic                            status_err_addr;
   logic                            status_err_cmd;
   logic                            status_cmd_dropped;
+  logic                            status_done_toggle;
+  logic                            status_coef_toggle;
+  logic                            status_addr_toggle;
 
   // --------------------------------------------------------------------------
   // Crossbar
@@ -317,6 +320,9 @@ module nbms_top
     .status_err_addr    (status_err_addr),
     .status_err_cmd     (status_err_cmd),
     .status_cmd_dropped (status_cmd_dropped),
+    .status_done_toggle (status_done_toggle),
+    .status_coef_toggle (status_coef_toggle),
+    .status_addr_toggle (status_addr_toggle),
     .ctl_clear_valid    (ctl_clear_valid),
     .ctl_clear_word     (ctl_clear_word),
     .conv_start         (conv_start),
@@ -357,6 +363,9 @@ module nbms_top
     .status_err_addr    (status_err_addr),
     .status_err_cmd     (status_err_cmd),
     .status_cmd_dropped (status_cmd_dropped),
+    .status_done_toggle (status_done_toggle),
+    .status_coef_toggle (status_coef_toggle),
+    .status_addr_toggle (status_addr_toggle),
     .core_rst_n         (core_rst_sync_n)
   );
 

@@ -130,9 +130,10 @@ reason = "HBURST and HPROT are ignored and HTRANS[0] only tells SEQ from NONSEQ,
 scheme = "synchroniser"
 from   = ["u_regs.req_q", "u_regs.cmd_code_q", "u_regs.cmd_length_q", "u_seq.ack_q", "u_seq.phase_q",
           "u_seq.err_coef_q", "u_seq.err_addr_q", "u_seq.err_cmd_q", "u_seq.cmd_dropped_q",
+          "u_seq.done_toggle_q", "u_seq.coef_toggle_q", "u_seq.addr_toggle_q",
           "u_core_rst_sync.stage2_q", "core_rst_n"]
 to     = ["u_seq.u_cmd_sync.stage1_q", "u_regs.u_status_sync.stage1_q"]
-reason = "commands cross by a four-phase handshake whose code and length are held while the request is high; phase, error bits, acknowledge and the core-in-reset bit are held levels; every bit has its own two-flop synchroniser"
+reason = "commands cross by a four-phase handshake whose code and length are held while the request is high; phase, error bits, acknowledge, the core-in-reset bit and the three event toggles are held levels; every bit has its own two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"

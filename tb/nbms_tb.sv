@@ -68,6 +68,9 @@ module nbms_tb;
   localparam int RESET_WRITE_WINDOW  = 64;
   localparam int RESET_DETECT_WINDOW = 64;
 
+  // CLEAR returns to IDLE this many core cycles after the edge at which it acts
+  localparam int CLEAR_CYCLES = 265;
+
   // ==========================================================================
   // Clocks, resets and pins
   // ==========================================================================
@@ -4267,6 +4270,373 @@ module nbms_tb;
       check_sticky("after the polled commands");
     endtask
 
+    // ==========================================================================
+    // Test: interrupt events shorter than a fabric cycle
+    // ==========================================================================
+
+    // Sets the fabric clock so that a write started at the next rising fabric
+    // edge ends its wait state (W) exactly at target_ps, and returns at a
+    // falling fabric edge. Each low phase is stretched by less than one core
+    // period, as in place_write, so the target must lie five or more fabric
+    // cycles ahead.
+    static task automatic place_write_at(input longint target_ps, output longint w);
+      longint gap;
+      longint stretch;
+      forever begin
+        @(negedge fabric_clk);
+        gap = target_ps - (fabric_rise_ps + 8000);
+        if (gap < 0) begin
+          fail($sformatf("write placed for W at %0d ps, %0d ps too late", target_ps, -gap));
+          break;
+        end
+        stretch = gap % 4000;
+        if (stretch >= longint'(core_period_ps()))
+          stretch = longint'(core_period_ps() - 1);
+        if (gap < 4000 && stretch != gap) begin
+          fail($sformatf("write placed for W at %0d ps, too close to reach by stretching", target_ps));
+          break;
+        end
+        fabric_stretch(stretch);
+        if (stretch == gap)
+          break;
+      end
+      w = fabric_rise_ps + 8000;
+    endtask
+
+    // CLEAR, then a DECODE whose C4 is offset core edges after the edge at
+    // which CLEAR returns to IDLE. Both writes end their wait state phase_ps
+    // after a core edge. The DECODE acts from offset 1 on, and phase bits
+    // that stay 000 for less than a fabric cycle must still raise DONE.
+    static task automatic clear_decode_trial(input int offset, input int phase_ps, output bit acted, output bit done);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      longint      clear_w;
+      longint      clear_address;
+      longint      decode_address;
+      longint      end_edge;
+      longint      w;
+      int          clear_c4;
+      int          measured;
+      bit          refused;
+      string       trial;
+
+      wait_idle();
+      if (sticky_cmd)
+        clear_errors();
+      clear_irq_status();
+      ahb_expect(REG_IRQ_STATUS, 32'h0);
+
+      // CLEAR
+      ahb_add(1'b1, REG_COMMAND, CMD_CLEAR);
+      place_write(phase_ps, clear_w);
+      record_start();
+      ahb_run();
+      clear_address = ahb_address_ps[0];
+      model_clear();
+      wait_status(ST_PENDING | ST_PHASES, ST_CLEAR, 20, "the clear phase with no command pending");
+      fabric_cycles(2);
+      if (irq !== 1'b0)
+        fail("irq high while CLEAR runs with IRQ_STATUS cleared");
+
+      // DECODE, W placed after C(offset - 4) counted from the end of CLEAR
+      end_edge      = core_rise_at(clear_w) + 2 * (4 + CLEAR_CYCLES);
+      decode_length = length_register;
+      dec_closed    = 1'b0;
+      ahb_add(1'b1, REG_COMMAND, CMD_DECODE);
+      place_write_at(core_edge_ps(end_edge + 2 * (offset - 4)) + longint'(phase_ps), w);
+      ahb_run();
+      decode_address = ahb_address_ps[0];
+      wait_status(ST_PENDING, 32'd0, 40, "the DECODE written as CLEAR ends to be acknowledged");
+      read_status(status);
+      fabric_cycles(2);
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      fabric_cycles(2);
+
+      // Offset as the edges fell
+      edge_record = 1'b0;
+      measure_trial(decode_address);
+      clear_c4 = core_at_or_before(fabric_after(clear_address)) + 4;
+      measured = trial_c0 + 4 - (clear_c4 + CLEAR_CYCLES);
+      trial    = $sformatf("DECODE at %0d edges from the end of CLEAR, W %0d ps after C0", measured,
+                           trial_w - edge_c(0));
+      if (trial_w != w || measured != offset)
+        fail($sformatf("%s: W at %0d ps, %0d ps and offset %0d planned", trial, trial_w, w, offset));
+
+      // Outcome
+      acted   = (status & (ST_PHASES | 32'hF00)) === ST_DECODE;
+      refused = (status & (ST_PHASES | 32'hF00)) === ST_ERR_CMD;
+      done    = irq_status[0];
+      if (!acted && !refused)
+        fail($sformatf("%s: STATUS %h, DECODE running or refused with ERR_CMD expected", trial, status));
+      else if (acted && offset < 0)
+        fail($sformatf("%s: DECODE acted while CLEAR ran", trial));
+      else if (refused && offset > 0)
+        fail($sformatf("%s: DECODE refused in IDLE, STATUS %h", trial, status));
+      if (irq_status[0] !== 1'b1)
+        fail($sformatf("%s: IRQ_STATUS.DONE clear after CLEAR ended (STATUS %h)", trial, status));
+      if (irq_status[1] !== refused)
+        fail($sformatf("%s: IRQ_STATUS.ERROR %b, ERR_CMD %b", trial, irq_status[1], refused));
+      if (irq !== irq_status[0])
+        fail($sformatf("%s: irq %b with IRQ_STATUS %b and DONE enabled", trial, irq, irq_status[1:0]));
+
+      if (acted) begin
+        stop_decode();
+      end else begin
+        dec_closed = 1'b1;
+        sticky_cmd = refused;
+      end
+    endtask
+
+    // Coefficient 0 below N for ERR_COEF, coefficient 7 at or above N for
+    // ERR_ADDR
+    static function automatic void error_request(input bit addr_error, input bit write, input int port,
+                                                 input longint at_edge = 0, input int tag = 0);
+      int         addr;
+      logic [4:0] coef;
+      addr = addr_error ? decode_length + 64 + port : 64 + port;
+      coef = addr_error ? 5'd7 : 5'd0;
+      if (write)
+        push_write(port, addr, coef, 32'h5691_8123, at_edge, tag);
+      else
+        push_read(port, addr, coef, at_edge, tag);
+    endfunction
+
+    // CLEAR_ERRORS in DECODE with ERR_COEF (held 0) or ERR_ADDR (held 1) set
+    // and seen. One request sets the held bit again offset core edges after
+    // C4. With other, a second request sets the other bit from 0 at
+    // other_offset, as a read if the first is a write and as a write if not.
+    // A bit is set at the third edge after the handshake, so a handshake at C0
+    // or earlier is cleared.
+    static task automatic clear_errors_trial(input bit held, input int offset, input bit other,
+                                             input int other_offset, input int phase_ps, input bit write,
+                                             output logic [1:0] bits_after, output bit error);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      logic [1:0]  expected;
+      longint      w;
+      longint      write_address;
+      longint      c4;
+      longint      handshake_ps;
+      int          offsets [2];
+      int          tags [2];
+      int          measured;
+      bit          expected_error;
+      string       held_name;
+      string       other_name;
+      string       trial;
+
+      held_name  = pick(held, "ERR_ADDR", "ERR_COEF");
+      other_name = pick(held, "ERR_COEF", "ERR_ADDR");
+
+      // Held bit set and seen, the other clear
+      if (held ? sticky_coef : sticky_addr)
+        clear_errors();
+      if (!(held ? sticky_addr : sticky_coef)) begin
+        @(negedge core_clk);
+        error_request(held, 1'b0, 0);
+        drain();
+        core_cycles(30);
+        fabric_cycles(4);
+      end
+      clear_irq_status();
+      ahb_expect(REG_STATUS, ST_DECODE | (held ? ST_ERR_ADDR : ST_ERR_COEF));
+      ahb_expect(REG_IRQ_STATUS, 32'h0);
+      fabric_cycles(2);
+      if (irq !== 1'b0)
+        fail("irq high with IRQ_STATUS cleared");
+
+      // CLEAR_ERRORS, and the requests against its C4
+      offsets[0] = offset;
+      offsets[1] = other_offset;
+      tags[0]    = new_tag();
+      tags[1]    = other ? new_tag() : 0;
+      ahb_add(1'b1, REG_COMMAND, CMD_CLEAR_ERRORS);
+      place_write(phase_ps, w);
+      record_start();
+      c4 = core_rise_at(w) + 8;
+      error_request(held, write, (offset + 8) % PORTS, (c4 + 2 * offset + 1) / 2, tags[0]);
+      if (other)
+        error_request(!held, !write, (other_offset + 8) % PORTS, (c4 + 2 * other_offset + 1) / 2, tags[1]);
+      ahb_run();
+      write_address = ahb_address_ps[0];
+      wait_status(ST_PENDING, 32'd0, 40, "CLEAR_ERRORS to be acknowledged");
+      drain();
+      core_cycles(30);
+      fabric_cycles(4);
+      read_status(status);
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      fabric_cycles(2);
+
+      // Handshake edges as recorded
+      edge_record = 1'b0;
+      measure_trial(write_address);
+      trial = $sformatf("CLEAR_ERRORS with %s set, %s %s at C%0d", held_name, pick(write, "write", "read"),
+                        pick(held, "at or above N", "with coefficient 0"), offset + 4);
+      if (other)
+        trial = {trial, $sformatf(" and %s from 0 at C%0d", other_name, other_offset + 4)};
+      trial = {trial, $sformatf(", W %0d ps after C0", trial_w - edge_c(0))};
+      if (trial_w != w)
+        fail($sformatf("%s: W at %0d ps, %0d ps planned", trial, trial_w, w));
+      for (int i = 0; i < (other ? 2 : 1); i++) begin
+        handshake_ps = tag_edge.exists(tags[i]) ? core_edge_ps(2 * tag_edge[tags[i]] - 1) : -1;
+        measured     = core_at_or_before(handshake_ps) - (trial_c0 + 4);
+        if (measured != offsets[i])
+          fail($sformatf("%s: request %0d handshook at C%0d", trial, i, measured + 4));
+      end
+
+      // ERROR is owed for every bit set from 0, as the other bit always is,
+      // and for the held bit set again at or after the edge of the clear
+      expected[held]  = (offset >= -3);
+      expected[!held] = other && (other_offset >= -3);
+      expected_error  = other || expected[held];
+      bits_after      = status[9:8];
+      error           = irq_status[1];
+      if ((status & 32'hFFF) !== (ST_DECODE | (32'(expected) << 8)))
+        fail($sformatf("%s: STATUS %h, ERR_ADDR %b and ERR_COEF %b expected", trial, status, expected[1], expected[0]));
+      if (irq_status[1] !== expected_error)
+        fail($sformatf("%s: IRQ_STATUS.ERROR %b, %b expected, STATUS %h", trial, irq_status[1], expected_error,
+                       status));
+      if (irq_status[0] !== 1'b0)
+        fail($sformatf("%s: IRQ_STATUS.DONE set while DECODE runs", trial));
+      if (irq !== irq_status[1])
+        fail($sformatf("%s: irq %b with IRQ_STATUS.ERROR %b and ERROR enabled", trial, irq, irq_status[1]));
+      sticky_coef = expected[0];
+      sticky_addr = expected[1];
+    endtask
+
+    // One line a run of handshake edges with equal counts
+    static function automatic void offset_table(input string request, input string bit_name, input int first_edge,
+                                                input int trials [$], input int set [$], input int errors [$]);
+      int first;
+      first = 0;
+      for (int i = 1; i <= trials.size(); i++)
+        if (i == trials.size() || trials[i] != trials[first] || set[i] != set[first] || errors[i] != errors[first]) begin
+          $display("INFO  CLEAR_ERRORS at C4, %s at C%0d to C%0d, %0d phase%s: %s set %0d, IRQ_STATUS.ERROR set %0d",
+                   request, first_edge + first, first_edge + i - 1, trials[first], pick(trials[first] > 1, "s", ""),
+                   bit_name, set[first], errors[first]);
+          first = i;
+        end
+    endfunction
+
+    static task automatic test_irq_events();
+      bit         acted;
+      bit         done;
+      bit         error;
+      logic [1:0] bits;
+      int         trials [$];
+      int         bit_set [$];
+      int         error_set [$];
+      int         held_set;
+      int         other_set;
+      int         pair_errors;
+      int         acted_count;
+      int         done_count;
+      string      reached;
+      string      held_name;
+      string      other_name;
+      string      held_counts;
+      string      other_counts;
+      string      error_counts;
+
+      // Phase ends back to back, DONE enabled
+      ahb_write(REG_IRQ_ENABLE, 32'h1);
+      reached = "";
+      for (int offset = -5; offset <= 5; offset++) begin
+        acted_count = 0;
+        done_count  = 0;
+        for (int step = 0; step < 4; step++) begin
+          clear_decode_trial(offset, sweep_phase(step, 4, 12), acted, done);
+          acted_count += acted;
+          done_count  += done;
+        end
+        if (acted_count > 0)
+          reached = {reached, $sformatf(" %0d", offset)};
+        $display("INFO  DECODE acting %0d edges from the end of CLEAR: acted %0d, refused %0d, DONE of CLEAR %0d of 4",
+                 offset, acted_count, 4 - acted_count, done_count);
+      end
+      $display("INFO  DECODE acted at offsets%s", reached);
+      wait_idle();
+      clear_errors();
+
+      // CLEAR_ERRORS against an error, ERROR enabled. N is 4096, so that a
+      // 13-bit address can lie at or above it.
+      ahb_write(REG_IRQ_ENABLE, 32'h2);
+      write_length(4096);
+      start_decode();
+      wait_decoder_open();
+
+      // ERR_COEF at C-4 to C24, four phases at C-1 to C3
+      for (int offset = -8; offset <= 20; offset++) begin
+        trials.push_back(0);
+        bit_set.push_back(0);
+        error_set.push_back(0);
+        for (int step = 0; step < 4; step++) begin
+          if (step > 0 && (offset < -5 || offset > -1))
+            break;
+          clear_errors_trial(1'b0, offset, 1'b0, 0, sweep_phase((offset + 8 + step) % 4, 4, 28), 1'b0, bits, error);
+          trials[offset + 8]++;
+          bit_set[offset + 8]   += bits[0];
+          error_set[offset + 8] += error;
+        end
+      end
+      offset_table("coefficient-0 read", "ERR_COEF", -4, trials, bit_set, error_set);
+
+      // ERR_ADDR at C-3 to C8, reads and writes, four phases at C-1 to C6
+      trials.delete();
+      bit_set.delete();
+      error_set.delete();
+      for (int offset = -7; offset <= 4; offset++) begin
+        trials.push_back(0);
+        bit_set.push_back(0);
+        error_set.push_back(0);
+        for (int step = 0; step < 4; step++) begin
+          if (step > 0 && (offset < -5 || offset > 2))
+            break;
+          clear_errors_trial(1'b1, offset, 1'b0, 0, sweep_phase((offset + 8 + step) % 4, 4, 16),
+                             bit'((offset + 8 + step / 2) % 2), bits, error);
+          trials[offset + 7]++;
+          bit_set[offset + 7]   += bits[1];
+          error_set[offset + 7] += error;
+        end
+      end
+      offset_table("read or write at or above N", "ERR_ADDR", -3, trials, bit_set, error_set);
+
+      // Both bits, each held in turn, every pair of handshakes at C-1 to C3
+      for (int held = 0; held < 2; held++) begin
+        held_name  = pick(held == 1, "ERR_ADDR", "ERR_COEF");
+        other_name = pick(held == 1, "ERR_COEF", "ERR_ADDR");
+        for (int other_offset = -5; other_offset <= -1; other_offset++) begin
+          held_counts  = "";
+          other_counts = "";
+          error_counts = "";
+          for (int offset = -5; offset <= -1; offset++) begin
+            held_set    = 0;
+            other_set   = 0;
+            pair_errors = 0;
+            for (int step = 0; step < 4; step++) begin
+              clear_errors_trial(bit'(held), offset, 1'b1, other_offset, sweep_phase(step, 4, 12),
+                                 bit'((offset + other_offset + 10 + step / 2) % 2), bits, error);
+              held_set    += bits[held];
+              other_set   += bits[1 - held];
+              pair_errors += error;
+            end
+            held_counts  = {held_counts, $sformatf(" %0d", held_set)};
+            other_counts = {other_counts, $sformatf(" %0d", other_set)};
+            error_counts = {error_counts, $sformatf(" %0d", pair_errors)};
+          end
+          $display("INFO  %s set again at C-1 to C3 and %s from 0 at C%0d, 4 phases: %s%s, %s%s, IRQ_STATUS.ERROR%s",
+                   held_name, other_name, other_offset + 4, held_name, held_counts, other_name, other_counts,
+                   error_counts);
+        end
+      end
+
+      stop_decode();
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      clear_irq_status();
+      clear_errors();
+      check_sticky("interrupt events");
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -4554,6 +4924,7 @@ module nbms_tb;
       "command_status": bench::test_command_status();
       "reset_crossing": bench::test_reset_crossing();
       "clocks":         bench::test_clocks();
+      "irq_events":     bench::test_irq_events();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
