@@ -11,8 +11,8 @@ set hold_repair class
 # showed in the recovered layout (R20): from the last global route to
 # sign-off's extraction, ports 2.1 ps, register to register 4.8 ps, scan
 # hops 6.6 ps and the decoder inputs 11.1 ps. The slices' E responses into
-# the converter lost 9 ps between the repair's incremental global route and
-# the final one, over wires of up to 200 um. The decoder inputs reach no
+# the converter lost up to 21.9 ps between the repair's incremental global
+# route and the final one, over wires of up to 200 um (R25). The decoder inputs reach no
 # register of this level, so their margin holds at the crossbar's clock pin
 # for every path into the crossbar.
 #
@@ -23,7 +23,7 @@ set hold_repair class
 # worst of them kept 2.7 ps in flat timing (R20).
 set hold_margin_shift  10
 set hold_class_margins {
-  {u_slice_*/conv_e_rsp_*} 15
+  {u_slice_*/conv_e_rsp_*} 28
   {dec_wr_valid[*] dec_wr_vec[*] dec_wr_addr[*] dec_wr_coef[*] dec_rd_valid[*] dec_rd_addr[*] dec_rd_coef[*]} 12
   {det_in_*} 12
 }
@@ -32,14 +32,6 @@ set hold_class_margins {
 # stands (R19: hops between leaf nets see the skew and the derate of the
 # branches that they cross)
 set scan_reorder 1
-
-# The chain walk goes on through a repair buffer that the chain's end
-# shares with logic, as this layout was built. Chain 22's scan output and
-# three gates share one such buffer behind u_seq.u_cmd_sync.stage2_q[16],
-# which stays the chain's last flop, so no logic moves; the walk that stops
-# at the shared net would take the port off that buffer and change the
-# repair that follows.
-set chain_walk_stops_at_shared 0
 
 # Two more delay cells ahead of the reset synchronizer than the base tree
 # puts there. The recovered tree clocks the synchronizer 48 ps after the
