@@ -58,11 +58,10 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=command_reset",
-      "+test=registers",
+      "+test=registers +then=irq_events",
       "+test=errors",
       "+test=command_status",
-      "+test=reset_crossing",
-      "+test=irq_events"
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/interface.rst",

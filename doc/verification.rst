@@ -42,7 +42,9 @@ Run                               Purpose
                                   period at each n from -1 to 8, a sweep with the minimum hold of 8
                                   cycles, the listed offsets up to 300, commands written in reset
                                   and as the pin falls, and CLEAR cut at two offsets (DR-4, DR-17)
-``+test=registers``               every register, reset values, ERROR responses and the interrupt
+``+test=registers``               every register, reset values, ERROR responses and the interrupt;
+                                  with ``+then=irq_events``, then the interrupt events shorter than a
+                                  fabric cycle in the same simulation (section 1.5, IE-1, IE-2)
 ``+test=errors``                  zero coefficient and address at or beyond N on writes and reads
 ``+test=command_status``          STATUS read right after each command and polled back to back to the
                                   end of the phase, at N = 2, 16, 20 and 8,192 (DR-16); every detector
@@ -58,7 +60,8 @@ Run                               Purpose
                                   12.2 and 12.3, DR-17), each at 8 phases of the write
 ================================  =====================================================================
 
-The same twelve runs are the bench of all three configurations.
+The same twelve runs are the bench of all three configurations, since sign-off takes at most twelve.
+``+then=NAME`` runs a second test after the first in one simulation.
 
 1.1 Issue order and ready
 -------------------------
@@ -139,6 +142,31 @@ sticky bits and CMD_PENDING. At the end it requires acted (DONE, no CMD_DROPPED,
 dropped (CMD_DROPPED and ERROR, no DONE) as the edges give, or both set where the short hold allows
 it. The n = 2 sweep fails if it sees only one outcome, and the 8-cycle sweep fails if no command is
 both acted and dropped.
+
+1.5 Interrupt events
+--------------------
+
+The ``irq_events`` test tests the interrupt rules of interface sections 8 and 11 where the level
+that shows an event lasts less than one ``fabric_clk`` cycle. A CLEAR is followed by a DECODE whose
+C4 lies 5 edges before to 5 edges after the edge at which CLEAR returns to IDLE, each offset at four
+phases of the write. DONE must be set for CLEAR wherever DECODE acts (offsets 1 to 5), and a DECODE
+at offset 0 or before must be refused with ERR_CMD. The writes are placed by stretching up to five
+low phases of ``fabric_clk``, each by less than one core period. CLEAR_ERRORS then runs in DECODE
+against an erroneous request at each handshake edge from C-4 to C24 for ERR_COEF and from C-3 to C8
+for ERR_ADDR, and against two requests that set both bits at every pair of edges from C-1 to C3,
+with each bit set beforehand in turn. ERROR must be set wherever a bit was set from 0 or set again
+at or after the edge of the clear, and the bit must read 0 after a handshake at C0 or earlier and 1
+after one at C1 or later. The test passes at the three core periods with two lanes and one, and
+fails on the RTL before the toggles and on a version with one error toggle for all four bits. The
+check cases ``case.bench-done-level`` and ``case.bench-error-level`` make it fail.
+
+It does not test the hardware note of section 8 (a toggle and a level sampled one edge apart), the
+moving C0 and C1 boundary in hardware, ERR_CMD and CMD_DROPPED against CLEAR_ERRORS (commands are
+serialized, so they cannot meet it), or the edge at which ERROR rises, since IRQ_STATUS is read
+once the trial has settled. A toggle change during a core reset or at the first edge after a fabric
+reset is not tested directly. The reset runs check the interrupt rules of sections 12.1 to 12.3
+around both resets and pass, but whether any of their trials meets a toggle change there was not
+counted.
 
 2 Coverage and mutants
 ======================

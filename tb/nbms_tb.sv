@@ -497,6 +497,7 @@ module nbms_tb;
 
   // Run
   string test_name;
+  string then_name;
   int    seed = 0;
   real   watchdog_us;
 
@@ -4637,6 +4638,29 @@ module nbms_tb;
       check_sticky("interrupt events");
     endtask
 
+    // ==========================================================================
+    // Test dispatch
+    // ==========================================================================
+
+    static task automatic run_test(input string name);
+      case (name)
+        "workload":       test_workload();
+        "visibility":     test_visibility();
+        "contention":     test_contention();
+        "random":         test_random();
+        "core_reset":     test_core_reset();
+        "ahb_reset":      test_ahb_reset();
+        "command_reset":  test_command_reset();
+        "registers":      test_registers();
+        "errors":         test_errors();
+        "command_status": test_command_status();
+        "reset_crossing": test_reset_crossing();
+        "clocks":         test_clocks();
+        "irq_events":     test_irq_events();
+        default:          fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -4911,22 +4935,11 @@ module nbms_tb;
     $display("INFO  test %s, seed %0d", test_name, seed);
 
     bench::startup();
-    case (test_name)
-      "workload":       bench::test_workload();
-      "visibility":     bench::test_visibility();
-      "contention":     bench::test_contention();
-      "random":         bench::test_random();
-      "core_reset":     bench::test_core_reset();
-      "ahb_reset":      bench::test_ahb_reset();
-      "command_reset":  bench::test_command_reset();
-      "registers":      bench::test_registers();
-      "errors":         bench::test_errors();
-      "command_status": bench::test_command_status();
-      "reset_crossing": bench::test_reset_crossing();
-      "clocks":         bench::test_clocks();
-      "irq_events":     bench::test_irq_events();
-      default:          bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench::run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("INFO  then test %s", then_name);
+      bench::run_test(then_name);
+    end
 
     bench::core_cycles(20);
     if (bench::pending_requests() != 0 || bench::outstanding_reads() != 0)
