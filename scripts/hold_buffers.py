@@ -287,7 +287,7 @@ def cause(graph, hold, detail):
         return "SRAM inputs"
     if "partition" in ends:
         return f"{group(ends['partition'][0], detail)} inputs"
-    if set(ends) == {"logic"} and driver in ("register", "logic"):
+    if set(ends) == {"logic"} and driver in ("register", "logic", "partition"):
         return "combinational gate inputs"
     raise ParseError(f"cannot classify {hold}: driver {driver} {'/'.join(source)},"
                      f" sinks {', '.join(sorted(ends)) or 'none'}")
