@@ -111,7 +111,7 @@ set_output_delay {*}$fabric_edge -min 0           $ahb_outputs
 
 # The chains never mix domains, so the functional crossings stay bounded
 # to one core period as in functional mode, without a hold check. Besides
-# the synchronizers' 27 endpoints, the bounds cover 1,299 scan-enable pins,
+# the synchronizers' 30 endpoints, the bounds cover 1,312 scan-enable pins,
 # reached by the copy of the scan enable's input delay on the other
 # domain's clock. Each of those pins is timed for setup and hold against
 # its own domain's copy, so the other copy needs only the bound that every

@@ -89,8 +89,8 @@ set_output_delay {*}$fabric_edge -min 0           $ahb_outputs
 # The pin is asynchronous, so it has no budget, and its paths must still
 # arrive within one core period. The zero input delay only makes them timed
 # paths, since the maximum delay below replaces the clock's requirement.
-# They reach 183 endpoints: the synchronizer's first stage, and through the
-# test-mode bypass 182 synchronous resets, reset-driven outputs and
+# They reach 186 endpoints: the synchronizer's first stage, and through the
+# test-mode bypass 185 synchronous resets, reset-driven outputs and
 # partition reset pins. Synthesis merges the bypass multiplexer into one
 # OA222 with a consensus term, (rst_pin_n | stage2_q), whose input stays
 # timed under the case analysis. With test_mode at 0 the cell gives
