@@ -174,6 +174,17 @@ R24     all           own checks          +24.1      0         +3.2      n/a    
 R24     all           make signoff        n/a        n/a       n/a       n/a       n/a        n/a           verdicts of R23
 R24     all           make release        n/a        n/a       n/a       n/a       n/a        n/a           ten PASS, five
                                                                                                             FAIL at pending
+R25     nbms_top      recovered grt, 1st  +22.0      0         -1.4      0         n/a        n/a           stage FAIL: hold
+R25     nbms_top      recovered, 28 ps    +25.2      0         +6.8      0         0          n/a           layout passes
+R25     all           first start         n/a        n/a       n/a       n/a       n/a        n/a           FAIL: design,
+                                                                                                            13 bench runs
+R25     nbms_top      base sign-off       +63.1      0         +7.0      0         0          1,352.4       SIGNOFF PASS
+R25     nbms_top      recovered sign-off  +78.2      0         +5.4      0         0          1,308.8       SIGNOFF PASS
+R25     nbms_top      grade sign-off      +58.5      0         +12.8     0         0          1,297.6       SIGNOFF PASS
+R25     all           own checks          +24.1      0         +4.8      n/a       n/a        n/a           all pass
+R25     all           make signoff        n/a        n/a       n/a       n/a       n/a        n/a           verdicts of R24
+R25     all           make release        n/a        n/a       n/a       n/a       n/a        n/a           ten PASS, five
+                                                                                                            FAIL at pending
 ======  ============  ==================  =========  ========  ========  ========  =========  ============  =================
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by sign-off's

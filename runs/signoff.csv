@@ -95,95 +95,95 @@ nbms_top,bench_edge_read_cycles,3072
 nbms_top,bench_edge_write_cycles,3072
 nbms_top,bench_merge_visible_cycles,6
 nbms_top,bench_read_latency_cycles,9
-nbms_top,cell_area_um2,1416.3
+nbms_top,cell_area_um2,1352.44
 nbms_top,core_area_um2,59445.8
 nbms_top,die_area_um2,59500.4
-nbms_top,excepted_endpoints,3072
+nbms_top,excepted_endpoints,3116
 nbms_top,exceptions,14
-nbms_top,hold_slack_ns,0.00821
+nbms_top,hold_slack_ns,0.006996
 nbms_top,max_delays_ns,10.9804
 nbms_top,period_ns,0.98039
-nbms_top,power_mw,94.6417
-nbms_top,setup_slack_ns,0.057903
-nbms_top,synth_cells,3806
-nbms_top,timed_endpoints,10138
-nbms_top,wire_length_um,160043
+nbms_top,power_mw,94.4256
+nbms_top,setup_slack_ns,0.06308
+nbms_top,synth_cells,3845
+nbms_top,timed_endpoints,10203
+nbms_top,wire_length_um,157349
 nbms_top_eco,bench_detector_in_cycles,4096
 nbms_top_eco,bench_detector_out_cycles,4096
 nbms_top_eco,bench_edge_read_cycles,3072
 nbms_top_eco,bench_edge_write_cycles,3072
 nbms_top_eco,bench_merge_visible_cycles,6
 nbms_top_eco,bench_read_latency_cycles,9
-nbms_top_eco,cell_area_um2,1416.3
+nbms_top_eco,cell_area_um2,1352.44
 nbms_top_eco,core_area_um2,59445.8
 nbms_top_eco,die_area_um2,59500.4
-nbms_top_eco,excepted_endpoints,3072
+nbms_top_eco,excepted_endpoints,3116
 nbms_top_eco,exceptions,14
-nbms_top_eco,hold_slack_ns,0.00821
+nbms_top_eco,hold_slack_ns,0.006996
 nbms_top_eco,max_delays_ns,10.9434
 nbms_top_eco,period_ns,0.9434
-nbms_top_eco,power_mw,98.1112
-nbms_top_eco,setup_slack_ns,0.035913
-nbms_top_eco,synth_cells,3806
-nbms_top_eco,timed_endpoints,10138
-nbms_top_eco,wire_length_um,160043
+nbms_top_eco,power_mw,97.8867
+nbms_top_eco,setup_slack_ns,0.04109
+nbms_top_eco,synth_cells,3845
+nbms_top_eco,timed_endpoints,10203
+nbms_top_eco,wire_length_um,157349
 nbms_top_eco110,bench_detector_in_cycles,4096
 nbms_top_eco110,bench_detector_out_cycles,4096
 nbms_top_eco110,bench_edge_read_cycles,3072
 nbms_top_eco110,bench_edge_write_cycles,3072
 nbms_top_eco110,bench_merge_visible_cycles,6
 nbms_top_eco110,bench_read_latency_cycles,9
-nbms_top_eco110,cell_area_um2,1416.3
+nbms_top_eco110,cell_area_um2,1352.44
 nbms_top_eco110,core_area_um2,59445.8
 nbms_top_eco110,die_area_um2,59500.4
-nbms_top_eco110,excepted_endpoints,3072
+nbms_top_eco110,excepted_endpoints,3116
 nbms_top_eco110,exceptions,14
-nbms_top_eco110,hold_slack_ns,0.00821
+nbms_top_eco110,hold_slack_ns,0.006996
 nbms_top_eco110,max_delays_ns,10.9091
 nbms_top_eco110,period_ns,0.90909
-nbms_top_eco110,power_mw,101.784
-nbms_top_eco110,setup_slack_ns,0.027064
-nbms_top_eco110,synth_cells,3806
-nbms_top_eco110,timed_endpoints,10138
-nbms_top_eco110,wire_length_um,160043
+nbms_top_eco110,power_mw,101.551
+nbms_top_eco110,setup_slack_ns,0.028002
+nbms_top_eco110,synth_cells,3845
+nbms_top_eco110,timed_endpoints,10203
+nbms_top_eco110,wire_length_um,157349
 nbms_top_grade110,bench_detector_in_cycles,4096
 nbms_top_grade110,bench_detector_out_cycles,4096
 nbms_top_grade110,bench_edge_read_cycles,3072
 nbms_top_grade110,bench_edge_write_cycles,3072
 nbms_top_grade110,bench_merge_visible_cycles,6
 nbms_top_grade110,bench_read_latency_cycles,9
-nbms_top_grade110,cell_area_um2,1283.74
+nbms_top_grade110,cell_area_um2,1297.61
 nbms_top_grade110,core_area_um2,59445.8
 nbms_top_grade110,die_area_um2,59500.4
-nbms_top_grade110,excepted_endpoints,3072
+nbms_top_grade110,excepted_endpoints,3116
 nbms_top_grade110,exceptions,14
-nbms_top_grade110,hold_slack_ns,0.012418
+nbms_top_grade110,hold_slack_ns,0.012812
 nbms_top_grade110,max_delays_ns,10.9091
 nbms_top_grade110,period_ns,0.90909
-nbms_top_grade110,power_mw,99.7776
-nbms_top_grade110,setup_slack_ns,0.059827
-nbms_top_grade110,synth_cells,3806
-nbms_top_grade110,timed_endpoints,10138
-nbms_top_grade110,wire_length_um,160739
+nbms_top_grade110,power_mw,99.6366
+nbms_top_grade110,setup_slack_ns,0.058499
+nbms_top_grade110,synth_cells,3845
+nbms_top_grade110,timed_endpoints,10203
+nbms_top_grade110,wire_length_um,157421
 nbms_top_recovered,bench_detector_in_cycles,4096
 nbms_top_recovered,bench_detector_out_cycles,4096
 nbms_top_recovered,bench_edge_read_cycles,3072
 nbms_top_recovered,bench_edge_write_cycles,3072
 nbms_top_recovered,bench_merge_visible_cycles,6
 nbms_top_recovered,bench_read_latency_cycles,9
-nbms_top_recovered,cell_area_um2,1272.7
+nbms_top_recovered,cell_area_um2,1308.85
 nbms_top_recovered,core_area_um2,59445.8
 nbms_top_recovered,die_area_um2,59500.4
-nbms_top_recovered,excepted_endpoints,3072
+nbms_top_recovered,excepted_endpoints,3116
 nbms_top_recovered,exceptions,14
-nbms_top_recovered,hold_slack_ns,0.008002
+nbms_top_recovered,hold_slack_ns,0.005418
 nbms_top_recovered,max_delays_ns,10.9804
 nbms_top_recovered,period_ns,0.98039
-nbms_top_recovered,power_mw,94.4775
-nbms_top_recovered,setup_slack_ns,0.053121
-nbms_top_recovered,synth_cells,3806
-nbms_top_recovered,timed_endpoints,10138
-nbms_top_recovered,wire_length_um,160847
+nbms_top_recovered,power_mw,94.4515
+nbms_top_recovered,setup_slack_ns,0.078174
+nbms_top_recovered,synth_cells,3845
+nbms_top_recovered,timed_endpoints,10203
+nbms_top_recovered,wire_length_um,160302
 nbms_xbar,bench_detector_in_cycles,4096
 nbms_xbar,bench_detector_out_cycles,4096
 nbms_xbar,bench_edge_read_cycles,3072
