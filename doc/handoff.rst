@@ -274,6 +274,10 @@ the three revisions and signs off nine configurations (release run R16)
 2.0, which builds the four revisions and signs off twelve configurations
 (release run R21)
 ``make views`` after it in the same clone (R21, 12 sets, 132 files)       27 s
+``make signoff SIGNOFF_FLAGS=--record`` from a clone of release 2.3,      119 min 8 s
+whose layouts a first start had built in 5 min 7 s, signing off fifteen
+configurations (release run R25)
+``make views`` after it in the same clone (R25, 15 sets, 165 files)       14 s
 ========================================================================  ===============
 
 The release run of release 2.0 therefore had the views of the four revisions 100 minutes after a
@@ -316,7 +320,7 @@ ECO sign-off, ``frozen``         The three 1.06 GHz configurations and the top's
                                  which the check will not compare with itself. The rows stand in
                                  ``signoff/pending`` as ``tool:`` rows. ``make eco-changes`` stands
                                  in and counts 0 changed instances of 8,954 (slice), 23,856
-                                 (crossbar) and 11,784 (top).
+                                 (crossbar) and 11,057 (top, R25).
 ECO sign-off, ``levels``         The top's ECO configurations are open in their levels check because
                                  their partitions' ECO configurations are open: the frozen rows at
                                  1.06 GHz and the crossbar's setup at 1.10 GHz.

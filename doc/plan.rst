@@ -210,30 +210,30 @@ controls the core reset.
 The partitions' constraints have no path exceptions, and sign-off's two exceptions for each of them
 are the case analyses that hold ``scan_en`` and ``scan_in`` at 0 in functional mode. The top's
 functional SDC holds six path exceptions and its shift SDC four. With the four case analyses of
-``test_mode``, ``scan_en`` and ``scan_in``, sign-off counts 14 exceptions, and 3,072 excepted
-endpoints, which is the sum over the ten path exceptions of the endpoints that each covers (R10).
+``test_mode``, ``scan_en`` and ``scan_in``, sign-off counts 14 exceptions, and 3,116 excepted
+endpoints, which is the sum over the ten path exceptions of the endpoints that each covers (R25).
 The table lists them.
 
 =====  ===============================================  ===========  ==========================
 Mode   Exception                                        Endpoints    Reason
 =====  ===============================================  ===========  ==========================
-func   ``set_max_delay`` from ``core_rst_n``            183          asynchronous pin, bounded
+func   ``set_max_delay`` from ``core_rst_n``            186          asynchronous pin, bounded
                                                                      to one core period
-func   ``set_false_path -hold`` from ``core_rst_n``     183          asynchronous pin
-func   ``set_max_delay`` core to fabric                 9            status synchronizers
+func   ``set_false_path -hold`` from ``core_rst_n``     186          asynchronous pin
+func   ``set_max_delay`` core to fabric                 12           status synchronizers
 func   ``set_max_delay`` fabric to core                 18           command synchronizers
-func   ``set_false_path -hold`` core to fabric          9            status synchronizers
+func   ``set_false_path -hold`` core to fabric          12           status synchronizers
 func   ``set_false_path -hold`` fabric to core          18           command synchronizers
-shift  ``set_max_delay`` core to fabric                 104          9 synchronizers, 95
+shift  ``set_max_delay`` core to fabric                 117          12 synchronizers, 105
                                                                      scan-enable pins
-shift  ``set_max_delay`` fabric to core                 1,222        18 synchronizers, 1,204
+shift  ``set_max_delay`` fabric to core                 1,225        18 synchronizers, 1,207
                                                                      scan-enable pins
-shift  ``set_false_path -hold`` core to fabric          104          as above
-shift  ``set_false_path -hold`` fabric to core          1,222        as above
+shift  ``set_false_path -hold`` core to fabric          117          as above
+shift  ``set_false_path -hold`` fabric to core          1,225        as above
 =====  ===============================================  ===========  ==========================
 
-Of the reset's 183 endpoints, one is the synchronizer's first stage, for which the exceptions are
-written. The other 182 are the synchronous resets of the top's core registers, the reset-driven
+Of the reset's 186 endpoints, one is the synchronizer's first stage, for which the exceptions are
+written. The other 185 are the synchronous resets of the top's core registers, the reset-driven
 decoder outputs and the partitions' ``rst_n`` pins, reached through the test-mode bypass of the
 synchronizer. Synthesis merges the bypass multiplexer into one OA222 cell whose function is
 (``test_mode`` | ``rst_pin_n``) & (NOT ``test_mode`` | ``stage2_q``) & (``rst_pin_n`` |
@@ -242,7 +242,7 @@ the pin's input timed. With ``test_mode`` at 0 the cell gives ``stage2_q`` exact
 mode never takes the path, and the equivalence proof of the netlist against the RTL, where the
 bypass is ``test_mode ? rst_pin_n : stage2_q``, covers the cell. On these endpoints the maximum
 delay bounds the path as the single-cycle check would, and the false hold check removes a check of
-a path that can't occur. In shift mode the pin reaches the same 182 endpoints for real and is timed
+a path that can't occur. In shift mode the pin reaches the same 185 endpoints for real and is timed
 without an exception.
 
 In shift mode the scan enable has an input delay on each clock, so that each domain's flops are

@@ -20,6 +20,8 @@ whose record gives every verdict. The releases are listed below, newest first.
 =======  ================  ===========  =====================================  ==============================
 Release  Commit            Release run  Revisions                              SIGNOFF PASS at the release bars
 =======  ================  ===========  =====================================  ==============================
+2.3      125a2ea           R25          ``base``, ``eco``, ``eco110``,         as 2.1 (ten)
+                                        ``recovered``, ``grade110``
 2.2      852eba7           R24          ``base``, ``eco``, ``eco110``,         as 2.1 (ten)
                                         ``recovered``, ``grade110``
 2.1      1cb170e           R23          ``base``, ``eco``, ``eco110``,         base, recovered and grade
@@ -37,7 +39,68 @@ release run, under new headings. "This file" in them means that README, and the 
 those of the release commit.
 
 -------------
-2 Release 2.2
+2 Release 2.3
+-------------
+
+Release 2.3 mends the interrupts of the register block. A phase end, or a setting of ERR_COEF or
+ERR_ADDR, whose level lasted less than one ``fabric_clk`` cycle could be missed by the fabric's
+samples, so IRQ_STATUS.DONE or ERROR was lost: a DECODE written during CLEAR that acted at the edge
+after CLEAR's end, or an error that a request set again one edge after CLEAR_ERRORS cleared it. The
+sequencer now flips a done toggle at every phase end and a toggle of each of the two bits at every
+setting, and the register block takes a toggle change as an event besides the level rules
+(interface specification, sections 8 and 11). The change is in the top's RTL alone, so the top of
+every revision was laid out again and signed off, and the partitions' databases rebuild
+byte-identical to release 2.2's. R25 records the cause, the review of the change, the new bench
+test, the layouts and the release run.
+
+2.1 Release and verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release is commit 125a2ea. Its release run (R25) took a clean clone through the layouts
+(1 min 1 s, with the build folder of a first start whose sign-off stopped at the slice's design
+check), ``make signoff SIGNOFF_FLAGS=--record`` (119 min 8 s, every own check passing), ``make
+release`` (77 min 5 s) and ``make views`` (14 s, 165 files in 15 sets). The fifteen verdicts are release 2.2's:
+SIGNOFF PASS at the release bars for the three levels of ``base``, ``recovered`` and ``grade110``
+and for ``nbms_slice_eco110``, and the five others fail only at their rows of ``signoff/pending``.
+Sign-off's ``lock`` check was not applicable in the clone, which has no locked files beside it;
+``signoff lock`` passed in the working checkout (R25, section 5). CI passed on a fresh clone of
+125a2ea with an empty HOME (5 min 26 s).
+
+2.2 Closed
+~~~~~~~~~~
+
+- DONE for a phase that the next one follows within one fabric cycle, and ERROR for an ERR_COEF or
+  ERR_ADDR that CLEAR_ERRORS clears and a request sets again within one cycle. The bench's
+  ``irq_events`` test (run after ``registers``) fails on release 2.2's RTL and passes at the three
+  core periods with two lanes and one.
+- The interface specification states the edge at which ERR_COEF and ERR_ADDR are set and how an
+  error at the edge of CLEAR_ERRORS is ordered against it, the end of each phase, the edges at
+  which the decoder and detector ports open and close, and that ``irq`` follows one cycle later.
+  Three false statements of the specification and the integration notes are corrected.
+- The recovered top uses the corrected chain walk, so the limit of release 2.2 on it is gone.
+
+2.3 Open
+~~~~~~~~
+
+The rows of ``signoff/pending``, unchanged but for the top's instance count (11,057): the four
+frozen ``tool:`` rows, the crossbar's 1.10 GHz ECO setup miss (-2.5 ps) with its goals row, and the
+1.10 GHz ECO top's levels row.
+
+2.4 Limits
+~~~~~~~~~~
+
+The limits of release 2.2 (section 3.4) stand, but for the recovered top's chain walk, with the
+additions below:
+
+- The bench does not test a toggle change during a core reset or at the first edge after a fabric
+  reset directly, nor the hardware window in which a toggle and its level are sampled one edge
+  apart, where the bit is set at two successive edges (``doc/verification.rst``, section 1.5).
+- The recovered top keeps 28 ps of hold margin for the slices' E responses into the converter,
+  which lost up to 21.9 ps between the repair's incremental global route and the final one, and so
+  holds 849 hold buffers against 433 in release 2.2 (R25, section 4).
+
+-------------
+3 Release 2.2
 -------------
 
 Release 2.2 changes no result of the design. The five revisions (``base``, ``eco``, ``eco110``,
@@ -48,7 +111,7 @@ from one table of revisions. Every own check and analysis has one name that take
 form, and the release history moves into this document. R24 records the merge, what stays apart
 and why, and the release run.
 
-2.1 Release and verdicts
+3.1 Release and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release is commit 852eba7. Its release run (R24) took a clean clone with an empty build folder
@@ -59,7 +122,7 @@ are R23's: SIGNOFF PASS at the release bars for the three levels of ``base``, ``
 ``grade110`` and for ``nbms_slice_eco110``, and the five others fail only at their rows of
 ``signoff/pending``. CI passed on a fresh clone of 852eba7 with an empty HOME (9 min 50 s).
 
-2.2 Closed
+3.2 Closed
 ~~~~~~~~~~
 
 - One flow for the five revisions, each result byte-identical to release 2.1's.
@@ -68,17 +131,17 @@ are R23's: SIGNOFF PASS at the release bars for the three levels of ``base``, ``
 - The scripts that read sign-off's timing tables, the layout's slack tables and DEF components
   share one reader each, and fail on a table cut short.
 
-2.3 Open
+3.3 Open
 ~~~~~~~~
 
 The rows of ``signoff/pending``, unchanged from release 2.1: the four frozen ``tool:`` rows (tried
 again with signoff 1.6d in R24), the crossbar's 1.10 GHz ECO setup miss (-2.5 ps) with its goals
 row, and the 1.10 GHz ECO top's levels row.
 
-2.4 Limits
+3.4 Limits
 ~~~~~~~~~~
 
-The limits of release 2.1 (section 3.4) stand, with the change and the additions below:
+The limits of release 2.1 (section 4.4) stand, with the change and the additions below:
 
 - The recovered top keeps the chain walk that goes on through a repair buffer shared with logic,
   since the corrected walk changed its layout. Its one such buffer, on chain 22, keeps its last flop,
@@ -87,7 +150,7 @@ The limits of release 2.1 (section 3.4) stand, with the change and the additions
 - ``scripts/cell_spread.py``, a hand-run analysis of the crossbar's spread, stops on the top and
   misreads the slice's row area (R24, section 4).
 
-2.5 Make targets
+3.5 Make targets
 ~~~~~~~~~~~~~~~~
 
 The targets of release 2.2 replace the per-revision names of earlier releases as below. ``make
@@ -145,10 +208,10 @@ revision that is laid out (``base``, ``recovered`` from the clock tree on, ``gra
 placement on).
 
 -------------
-3 Release 2.1
+4 Release 2.1
 -------------
 
-3.1 Release and verdicts
+4.1 Release and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 hands Sylph-NBMS to chip integration in five revisions: the 1.02 GHz base, the
@@ -190,10 +253,10 @@ configurations pass, and the five others fail only at their ``signoff/pending`` 
 exits 2. With the pending list, ``make signoff`` gave SIGNOFF PASS for the same ten and SIGNOFF OPEN
 for the five. Each top read its own revision's partition runs.
 
-The grade against the 1.10 GHz ECO is tabled in section 3.5; the top takes
+The grade against the 1.10 GHz ECO is tabled in section 4.5; the top takes
 99.78 mW as signed off, and 102.19 mW at the 1.10 GHz ECO's SRAM adders, against the ECO's 101.78 mW.
 
-3.2 Closed
+4.2 Closed
 ~~~~~~~~~~
 
 - The 1.10 GHz grade is signed off at every level at 909.09 ps: SIGNOFF PASS at the release bars
@@ -203,7 +266,7 @@ The grade against the 1.10 GHz ECO is tabled in section 3.5; the top takes
   with the same DEF and GDS as release 2.0.
 - The hand-off views of the five revisions and every level are built by ``make views`` and checked.
 
-3.3 Open, as listed in ``signoff/pending`` (unchanged from release 2.0)
+4.3 Open, as listed in ``signoff/pending`` (unchanged from release 2.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``nbms_xbar_eco110:slack`` and ``:goals:setup_slack_ns``: the 1.10 GHz ECO crossbar misses by 2.5 ps
@@ -214,7 +277,7 @@ The grade against the 1.10 GHz ECO is tabled in section 3.5; the top takes
   is the final layout itself" in signoff 1.6d (R23). ``make eco-changes`` stands in.
 - ``nbms_top_eco110:levels``, since the crossbar's 1.10 GHz configuration is open.
 
-3.4 Limits of the grade, beside those of release 2.0 below
+4.4 Limits of the grade, beside those of release 2.0 below
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The grade's partition budgets leave the top wire 302.7 ps of a flat path, and the longest spine
@@ -236,7 +299,7 @@ The grade against the 1.10 GHz ECO is tabled in section 3.5; the top takes
 - The independent reading of the grade's budgets, reference and gate move (GR-1 to GR-5) was made
   after its first three layout runs and before its final ones.
 
-3.5 1.10 GHz grade
+4.5 1.10 GHz grade
 ~~~~~~~~~~~~~~~~~~
 
 The grade lays out the frozen netlist again at 909.09 ps from the base floorplan, so outlines,
@@ -295,7 +358,7 @@ The grade's SRAMs take 3.095 mW each at least at 909.09 ps, 95 uW above the 3.0 
 configurations add only 0.001 mW an SRAM, the least that sign-off accepts. The top's power is
 R23's, whose sign-off runs of the grade gave the same figures as R22's on the same DEF and GDS.
 
-3.6 Targets and results
+4.6 Targets and results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the runs named in the table: R21 is release 2.0's run at bb52d86, whose layouts and figures of the released revisions equal those of R18 (release 1.2), R16 (release 1.1) and, for the base and 1.06 GHz revisions, R12; R13 and R14 are the 1.10 GHz rounds, and R20 the recovered layout's runs.
@@ -377,10 +440,10 @@ The figures below come from the runs named in the table: R21 is release 2.0's ru
 +------------------------+--------------------------------+----------------------------------------------+--------------+
 
 -------------
-4 Release 2.0
+5 Release 2.0
 -------------
 
-4.1 Release and verdicts
+5.1 Release and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 hands Sylph-NBMS to chip integration in four revisions: the 1.02 GHz base, the
@@ -428,7 +491,7 @@ top's first run read the 1.06 GHz partitions' runs, which share the base GDS, an
 own partitions, and the top passed (R21, section 2). ``make release``, added after the release,
 runs the twelve in that order.
 
-4.2 Closed
+5.2 Closed
 ~~~~~~~~~~
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
@@ -458,7 +521,7 @@ runs the twelve in that order.
 - The slice's mutant 27, which R18's release run missed, is caught at every revision in R21 (30 of
   30), by the test of commit 03bb739.
 
-4.3 Open, as listed in ``signoff/pending``
+5.3 Open, as listed in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``nbms_xbar_eco110:slack`` and ``:goals:setup_slack_ns``: the crossbar misses 909.09 ps by 2.5 ps
@@ -475,7 +538,7 @@ runs the twelve in that order.
   crossbar's 1.10 GHz configuration does not pass, as the top's 1.06 GHz configuration does for
   the frozen rows.
 
-4.4 Limits of what was checked, not in ``signoff/pending``
+5.4 Limits of what was checked, not in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Sign-off's ``levels`` check at a top takes each partition's run on the same GDS and RTL from the
@@ -515,7 +578,7 @@ runs the twelve in that order.
 - Verilator can lose a clock event when a process resumes from a delay exactly at the next clock
   fall; the bench checks its clock edges in the generator for that reason, and no log showed it.
 
-4.5 Recovered layout
+5.5 Recovered layout
 ~~~~~~~~~~~~~~~~~~~~
 
 The recovered layout is a second 1.02 GHz layout of the same frozen netlist, built from the base
@@ -576,10 +639,10 @@ table gives it at release 1.2's adders, as its bar asks. R20 gives the hold buff
 each level.
 
 -------------
-5 Release 1.2
+6 Release 1.2
 -------------
 
-5.1 Release and verdicts
+6.1 Release and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
@@ -617,7 +680,7 @@ The table below gives the release verdicts by level and revision.
 Every verdict above is at the release bars, where nothing may be open. With the pending list, the
 ECO configurations that fail give SIGNOFF OPEN.
 
-5.2 Closed
+6.2 Closed
 ~~~~~~~~~~
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
@@ -638,7 +701,7 @@ ECO configurations that fail give SIGNOFF OPEN.
 - The hand-off views of the three revisions and every level are built by ``make views`` from a clean
   checkout (``doc/handoff.rst``).
 
-5.3 Open, as listed in ``signoff/pending``
+6.3 Open, as listed in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``nbms_xbar_eco110:slack`` and ``:goals:setup_slack_ns``: the crossbar misses 909.09 ps by 2.5 ps
@@ -655,7 +718,7 @@ ECO configurations that fail give SIGNOFF OPEN.
   crossbar's 1.10 GHz configuration does not pass, as the top's 1.06 GHz configuration does for
   the frozen rows.
 
-5.4 Limits of what was checked, not in ``signoff/pending``
+6.4 Limits of what was checked, not in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Mutants at the release bars (design bench alone): in R18 the slice's count fell from R16's 30 of
@@ -687,10 +750,10 @@ ECO configurations that fail give SIGNOFF OPEN.
   fall; the bench checks its clock edges in the generator for that reason, and no log showed it.
 
 -------------
-6 Release 1.1
+7 Release 1.1
 -------------
 
-6.1 Release and verdicts
+7.1 Release and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 hands Sylph-NBMS to chip integration in three revisions: the 1.02 GHz base, the
@@ -731,7 +794,7 @@ The table below gives the release verdicts by level and revision.
 Every verdict above is at the release bars, where nothing may be open. With the pending list, the
 six ECO configurations give SIGNOFF OPEN.
 
-6.2 Closed
+7.2 Closed
 ~~~~~~~~~~
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
@@ -747,7 +810,7 @@ six ECO configurations give SIGNOFF OPEN.
 - The hand-off views of the three revisions and every level are built by ``make views`` from a clean
   checkout (``doc/handoff.rst``).
 
-6.3 Open, as listed in ``signoff/pending``
+7.3 Open, as listed in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``nbms_xbar_eco110:slack`` and ``:goals:setup_slack_ns``: the crossbar misses 909.09 ps by 2.5 ps
@@ -769,7 +832,7 @@ six ECO configurations give SIGNOFF OPEN.
   partitions' 1.10 GHz configurations do not pass, as the top's 1.06 GHz configuration does for
   the frozen rows.
 
-6.4 Limits of what was checked, not in ``signoff/pending``
+7.4 Limits of what was checked, not in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the
@@ -790,10 +853,10 @@ six ECO configurations give SIGNOFF OPEN.
   judges setup between registers and leaves port paths to sign-off.
 
 -------------
-7 Release 1.0
+8 Release 1.0
 -------------
 
-7.1 Release and verdicts
+8.1 Release and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 hands Sylph-NBMS to chip integration in both revisions, the 1.02 GHz base and the
@@ -824,7 +887,7 @@ The table below gives the release verdicts by level and revision.
 |                |                | +8.2 ps, drop 1.79%            |                          |
 +----------------+----------------+--------------------------------+--------------------------+
 
-7.2 Closed
+8.2 Closed
 ~~~~~~~~~~
 
 - The 1.02 GHz revision is signed off at every level: SIGNOFF PASS at the release bars, with only
@@ -836,7 +899,7 @@ The table below gives the release verdicts by level and revision.
 - The hand-off views of both revisions and every level are built by ``make views`` from a clean
   checkout (``doc/handoff.rst``).
 
-7.3 Open, as listed in ``signoff/pending``
+8.3 Open, as listed in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``nbms_slice_eco:frozen``, ``nbms_xbar_eco:frozen`` and ``nbms_top_eco:frozen``, all with a ``tool:``
@@ -845,7 +908,7 @@ The table below gives the release verdicts by level and revision.
   instances changed at every level). So the 1.06 GHz revision is not signed off by the command's
   verdict, and the top's ECO configuration also fails its levels check for that reason.
 
-7.4 Limits of what was checked, not in ``signoff/pending``
+8.4 Limits of what was checked, not in ``signoff/pending``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM timing and power rest on the typical-only fakeram views and are estimates, and the

@@ -83,7 +83,8 @@ only at a level that misses the margin.
 ------------------------
 
 Every level met 943.40 ps as routed, so the ECO changed no instance at any level, and the layouts
-of the revision are those of the base (R09 to R12).
+of the revision are those of the base (R09 to R12). The top of release 2.3, laid out again from its
+changed RTL, also meets both ECO periods as routed, so its ECOs change no instance either (R25).
 
 ------------------------
 4 The 1.10 GHz revision
@@ -92,7 +93,7 @@ of the revision are those of the base (R09 to R12).
 The frozen databases missed 909.09 ps only at partition port budgets: the slice by 1.4 ps at one
 lane input, the crossbar by 14.3 ps at 24 decoder-input paths into its batch queue (R13). Four
 rounds were run on the crossbar and one on each other level (R14). The release takes the rounds
-below.
+below; the top's figures are those of its release 2.3 layout (R25).
 
 ============  =====  ===========================================  =============  ============  =========
 Level         Round  Moves                                        Changed        Setup (ps)    Hold (ps)
@@ -100,7 +101,7 @@ Level         Round  Moves                                        Changed       
 nbms_slice    1      sizes and Vt swaps                           256 (2.86%)    +7.5          +7.3
 nbms_xbar     3      7 buffers that carry side loads off the      143 (0.60%)    -2.5          +5.5
                      queue gate enables, sizes and Vt swaps
-nbms_top      1      none, the top met 909.09 ps as routed        0              +27.1         +8.2
+nbms_top      1      none, the top met 909.09 ps as routed        0              +28.0         +7.0
 ============  =====  ===========================================  =============  ============  =========
 
 Three paths of the crossbar still miss. Each runs from ``dec_wr_valid[1]`` through seven cells to

@@ -9,7 +9,7 @@ built on ASAP7 as three sign-off levels: four bank slices (`nbms_slice`, six SRA
 permutation crossbar (`nbms_xbar`) and the top (`nbms_top`) with the detector converter, sweep
 sequencer and AHB-Lite register block.
 
-<img src="runs/img/nbms_top_grade110.png" width="360" alt="Routed top of the 1.10 GHz grade: two rows of partitions around the spine, the notch at the northeast">
+<img src="runs/img/nbms_top_grade110_r25.png" width="360" alt="Routed top of the 1.10 GHz grade: two rows of partitions around the spine, the notch at the northeast">
 
 ## Targets and results
 
@@ -18,29 +18,29 @@ gave each. Figures by level read slice / crossbar / top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.02 GHz (980.39 ps) | setup +69.9 / +57.0 / +57.9 ps; `recovered` +70.9 / +64.0 / +53.1 ps | R21 |
-| Core clock, ECO | 1.06 GHz (943.40 ps) | setup +32.9 / +20.0 / +35.9 ps | R21 |
-| Core clock, 1.10 GHz | 909.09 ps | `grade110` setup +50.0 / +55.0 / +59.8 ps; `eco110` +7.5 / -2.5 (missed) / +27.1 ps | `grade110` R23, `eco110` R21 |
-| Hold (FF corner) | at least 0 | +9.4 / +5.7 / +8.2 ps; `eco110` +7.3 / +5.5 / +8.2 ps; `recovered` +9.9 / +6.1 / +8.0 ps; `grade110` +10.1 / +8.1 / +12.4 ps | R21, `grade110` R23 |
-| Flat timing across the levels | setup and hold at least 0 | base +62.7 / +3.2 ps, `eco` +40.7 / +3.2 ps, `eco110` +24.1 / +3.9 ps, `recovered` +53.2 / +8.0 ps, `grade110` +63.0 / +8.1 ps | R21, `grade110` R23 |
-| ECO changes | at most 3% of a level's instances | 0 at 1.06 GHz; 2.86% / 0.60% / 0 at 1.10 GHz | R21 |
-| Hold buffers, new layouts | at most 8,000, 1,000 on scan hops | `recovered` 5,597 and 197; `grade110` 6,310 and 305 | `recovered` R20, `grade110` R22 |
+| Core clock, base | 1.02 GHz (980.39 ps) | setup +69.9 / +57.0 / +63.1 ps; `recovered` +70.9 / +64.0 / +78.2 ps | R25 |
+| Core clock, ECO | 1.06 GHz (943.40 ps) | setup +32.9 / +20.0 / +41.1 ps | R25 |
+| Core clock, 1.10 GHz | 909.09 ps | `grade110` setup +50.0 / +55.0 / +58.5 ps; `eco110` +7.5 / -2.5 (missed) / +28.0 ps | R25 |
+| Hold (FF corner) | at least 0 | +9.4 / +5.7 / +7.0 ps; `eco110` +7.3 / +5.5 / +7.0 ps; `recovered` +9.9 / +6.1 / +5.4 ps; `grade110` +10.1 / +8.1 / +12.8 ps | R25 |
+| Flat timing across the levels | setup and hold at least 0 | base +60.8 / +5.7 ps, `eco` +38.8 / +5.7 ps, `eco110` +24.1 / +5.6 ps, `recovered` +78.2 / +4.8 ps, `grade110` +68.7 / +8.1 ps | R25 |
+| ECO changes | at most 3% of a level's instances | 0 at 1.06 GHz; 2.86% / 0.60% / 0 at 1.10 GHz | R25 |
+| Hold buffers, new layouts | at most 8,000, 1,000 on scan hops | `recovered` 6,013 and 197; `grade110` 6,563 and 279 | R25 |
 | Power, `recovered` | below release 1.2, at its SRAM adders | 21.29 / 6.07 / 94.27 mW against 21.33 / 6.09 / 94.64 mW | R20 against R18 |
-| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R21 |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC, sign-off `sdc` passes | R21 |
-| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R21, `grade110` R23 |
-| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R21 |
-| Frozen outline | 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 / 6,858.43 / 59,500.40 um2 | R21 |
-| Top channels | at most 12 um | 12.0 um | R21 |
-| SLVT share | at most 35% | 0.8 / 9.1 / 9.0%; `eco110` 3.0 / 9.5 / 9.0%; `grade110` 10.1 / 12.1 / 13.3% | R21, `eco110` R16, `grade110` R23 |
-| Static IR drop | 1.0% a partition, 2.0% top | 0.31 / 0.20 / 1.73%; `eco110` top 1.86%; `grade110` 0.37 / 0.26 / 1.81% | R21, `grade110` R23 |
-| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least | R21 |
-| Port-register clock skew | within 49 ps of the mean | 30.2 ps slow, 17.8 ps fast, flat | R21 |
-| Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run |
+| Fabric clock, scan shift | 250 MHz, 100 MHz | met in both modes | R25 |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% | in every SDC, sign-off `sdc` passes | R25 |
+| Detector, decoder, AHB-Lite ports | 345 / 330 / 318 ps, 440 / 425 / 409 ps, 2.0 ns | met at the top in every revision | R25 |
+| Utilization | slice 54%, crossbar 52% | 52.7%, 51.8% | R25 |
+| Frozen outline | 8,465.3 / 6,858.4 / 59,500.4 um2 | 8,465.26 / 6,858.43 / 59,500.40 um2 | R25 |
+| Top channels | at most 12 um | 12.0 um | R25 |
+| SLVT share | at most 35% | 0.8 / 9.1 / 8.2%; `eco110` 3.0 / 9.5 / 8.2%; `grade110` 10.1 / 12.1 / 12.7% | R25, `eco110` partitions R16 |
+| Static IR drop | 1.0% a partition, 2.0% top | 0.31 / 0.20 / 1.73%; `eco110` top 1.86%; `grade110` 0.37 / 0.26 / 1.81% | R25 |
+| SRAM power in the drop run | at least 3.0 mW each | 3.001 mW least | R25 |
+| Port-register clock skew | within 49 ps of the mean | 37.9 ps slow, 23.0 ps fast, flat | R25 |
+| Write and read sweeps | 3,072 cycles each | 3,072 and 3,072 | workload run, R25 |
 | Read latency, merge visibility | 12, 9 cycles | 9, 6 | workload run |
 | Detector pass | 4,096 cycles each way | 4,096 and 4,096 | workload run |
-| Scan | full scan, 24 chains | 24 chains of 93 to 1,060 flops, shifted through | R21 |
-| Cells | 71,427 routed (plan) | 4 x 8,948 slice, 23,856 crossbar, 11,779 top | R21 |
+| Scan | full scan, 24 chains | 24 chains of 103 to 1,060 flops, shifted through | R25 |
+| Cells | 71,427 routed (plan) | 4 x 8,948 slice, 23,856 crossbar, 11,052 top | R25 |
 
 ## Revisions
 
@@ -59,9 +59,12 @@ kept as released.
 
 ## Status
 
-Ten configurations are signed off, with SIGNOFF PASS at the release bars in R24 (as in R23) and
-every own check passing: the three levels of `base`, `recovered` and `grade110`, and `nbms_slice_eco110`. The
-hand-off views of every revision and level are built and checked by `make views`.
+Ten configurations are signed off, with SIGNOFF PASS at the release bars in R25 and every own
+check passing: the three levels of `base`, `recovered` and `grade110`, and `nbms_slice_eco110`.
+Release 2.3 carries phase ends and error settings to the register block as toggles, so DONE and
+ERROR are no longer lost when their level lasts less than one fabric cycle; the top of every
+revision was laid out again, and the partitions are unchanged. The hand-off views of every revision
+and level are built and checked by `make views`.
 
 The five other configurations fail only at the rows of `signoff/pending`, which are the open items.
 
@@ -84,10 +87,10 @@ The main limits are below. The release notes list every limit of each release.
 - The SRAM timing and power are estimates from typical-only fakeram views, and the top's static drop rests on them.
 - The DRC deck runs only on the windows that sign-off samples.
 - Five mutants survive the design bench alone, each argued unreachable from the top's ports.
-- Flat hold is only +3.2 ps in `base` and `eco` and +3.9 ps in `eco110`, against the 6 ps that each level keeps.
+- Flat hold is +5.7 ps in `base` and `eco`, +5.6 ps in `eco110` and +4.8 ps in `recovered`, against the 6 ps that each level keeps.
 - The released crossbar keeps a decoder hold allowance of -20 ps, which costs about 1,000 hold buffers and 183 ps of its worst setup path. `recovered` and `grade110` use -14 ps.
 - The hardware window of the interface specification, section 12.1.1, is stated, not simulated.
-- The recovered layout keeps a chain walk that would move logic wherever a chain's last flop changes behind a repair buffer that it shares with logic. Its one such buffer (top, chain 22) keeps its flop; `grade110` uses the corrected walk.
+- The bench does not test a toggle change during a core reset or at the first edge after a fabric reset directly, nor the hardware window in which a toggle and its level are sampled one edge apart.
 - A top's `levels` check reads the partition runs beside it, so each revision's partitions must run right before its top, as `make release` does.
 
 ## Building
@@ -124,4 +127,4 @@ checks passing, is sign-off. The main make targets are below.
 
 ## Source of the figures
 
-Figures from the runs named in each row. Release 2.2 (commit 852eba7) and its release run R24 rebuilt every layout byte-identical to R23 and gave the same verdicts and check figures.
+Figures from the runs named in each row. Release 2.3 (commit 125a2ea) and its release run R25 gave the rows marked R25; its partition layouts are byte-identical to R24's.
