@@ -250,4 +250,7 @@ from 571 to 824. Both stay within the bars of 8,000 and 1,000.
   stated, not simulated.
 - Power of ``recovered`` against release 1.2 (README) was not compared again; its top's workload
   power is now 94.45 mW against 94.27 mW in R20.
-- ``make check-cases`` was run for the two new cases alone, on the working build.
+- ``make check-cases`` ran on the working build, not in the release clone: each of its 15 cases,
+  the two new ones included, failed as it must (1 min 17 s).
+- CI passed again on a fresh clone of 976b350, which holds these records, with an empty HOME (4 min
+  24 s).
