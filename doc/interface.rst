@@ -184,9 +184,9 @@ DECODE  100          open           closed          after STOP and a drain of ev
 
 CLEAR writes one E word address a cycle for 256 cycles from the edge at which it acts, and returns to
 IDLE 265 cycles after that edge. DETECT returns to IDLE at most 20 cycles after the later of its last
-``det_in`` and ``det_out`` beats. DECODE returns to IDLE no earlier than 9 cycles after STOP acts,
-and at most 4 cycles after the later of the last E write of the drain and the edge that loads the
-last response into its port register.
+``det_in`` and ``det_out`` beats. DECODE returns to IDLE no earlier than 9 cycles after STOP acts.
+It returns at that edge, or at most 4 cycles after the later of the drain's last E write and the
+edge that loads its last response into its port register, whichever is later.
 
 A command that acts at the edge at which a phase returns to IDLE still finds that phase, and is
 handled as in it, so a CLEAR, DETECT or DECODE there is refused with ERR_CMD.
@@ -316,7 +316,7 @@ so no input reaches them in the cycle in which it arrives.
 
 Only the register's field is taken from a LENGTH or COMMAND write (``ahb_hwdata[13:0]`` and
 ``ahb_hwdata[2:0]``), and the bits above it are ignored. A read in the transfer right after a write
-to the same register returns the written value. A transfer is taken when ``ahb_hsel``,
+to the same register returns the register as that write left it. A transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge. SEQ is handled as NONSEQ, and HBURST
 and HPROT are ignored. A COMMAND write is refused on CMD_PENDING and CORE_RESET as they stand in its
 address phase. A COMMAND write answered with ERROR never reaches the core and sets no status bit.
